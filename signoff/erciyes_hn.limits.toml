@@ -88,3 +88,8 @@ min = 980
 [[goal]]
 figure = "bench_dreq_per_kcycle"   # die-to-die request port: one accepted a cycle in the storm run
 min = 980
+
+[[goal]]
+figure = "die_area_um2"            # outline: four slices at 53% utilization, the spine and a 10.8 um channel, about 272 x 227 um
+min = 60300
+max = 63400

@@ -38,3 +38,8 @@ min = 980
 [[goal]]
 figure = "bench_fwd_latency_cycles"  # input register to output register, uncontended
 max = 7
+
+[[goal]]
+figure = "die_area_um2"            # outline: 53% of the rows for the netlist with its scan flops, about 108 x 108 um
+min = 11450
+max = 11950
