@@ -114,7 +114,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $spine_m5_
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset $m7_offset
-foreach layer {M8 M9} offset [list $m8_offset $m9_offset] {
+source flow/erciyes_hn/bumps.tcl
+lassign [bump_array $die_x1 $die_y1] bump_x0 bump_y0 bump_columns bump_rows
+puts "bumps: $bump_columns columns from x = $bump_x0 um, $bump_rows rows from y = $bump_y0 um"
+foreach layer {M8 M9} offset [list [strap_offset $bump_y0] [strap_offset $bump_x0]] {
   add_pdn_stripe -grid core -layer $layer -width $top_strap_width \
     -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -pitch $top_strap_pitch -offset $offset
 }

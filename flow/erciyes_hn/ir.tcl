@@ -74,6 +74,8 @@ set supply 0.7
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
+source flow/erciyes_hn/bumps.tcl
+
 # bump sources: squares of strap width along each M9 strap of the rail under the bump's pad
 proc bump_sources {net} {
   set block [ord::get_db_block]
@@ -90,9 +92,9 @@ proc bump_sources {net} {
     }
   }
   set points {}
-  lassign $::bump_origin x0 y0
-  for {set column 0} {$x0 + $column * $::bump_pitch <= [$die xMax] / double($dbu)} {incr column} {
-    for {set row 0} {$y0 + $row * $::bump_pitch <= [$die yMax] / double($dbu)} {incr row} {
+  lassign [bump_array [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] x0 y0 columns rows
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
       if {($column + $row) % 2 != $parity} {
         continue
       }

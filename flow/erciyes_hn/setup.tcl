@@ -19,13 +19,13 @@ set south_pin_list build/erciyes_hn/floorplan/south_pins.txt
 set tap_distance 25
 
 # power grid
-# Bump pads of 16 um on a 50 um array centred on the block, six columns and four rows, VDD where column and row
-# add up to an even number. Five columns would put a VDD pad over the die-to-die buffers and VSS 50 um from them.
-# M8 and M9 straps repeat eight times in a bump pitch, and each pad centre lies midway between a VDD and a VSS
-# strap. The spine's M5 is twice as dense as the slices' (see the grid plan).
+# Bump pads of 16 um on the package's 50 um array, centred on the block, VDD where column and row add up to an
+# even number (see bumps.tcl). M8 and M9 straps repeat eight times in a bump pitch, at one phase to the array,
+# so each pad centre lies between a VDD and a VSS strap. The spine's M5 is twice as dense as the slices' (see
+# the grid plan).
 set bump_pitch 50.0
-set bump_origin {8.056 34.08}
 set bump_pad 16.0
+set bump_margin 4.0
 set spine_m5_pitch 1.35
 set buffer_m5_pitch 1.35
 set buffer_m5_offset 2.0
@@ -34,8 +34,7 @@ set m7_pitch 2.7
 set m7_offset 2.0
 set top_strap_width 2.0
 set top_strap_pitch 6.25
-set m8_offset 4.392
-set m9_offset 3.368
+set strap_phase 1.562
 # loads of the drop estimate at peak: each slice at its storm, each die-to-die buffer at its figure
 set ir_slice_mw 45.0
 set ir_buffer_mw 1.5

@@ -8,41 +8,98 @@ read_kit_libs slow
 read_verilog $netlist
 link_design $design
 
-initialize_floorplan -die_area $die_area -core_area $core_area -site $site
-source $platform/openRoad/make_tracks.tcl
-read_constraints $sdc
-
 # scan flops in place of plain ones before anything is placed
 source flow/lib/scan.tcl
 scan_swap
 
 # owner banks: two stacked pairs on the far (west) side, pins facing across the bank channel
-lassign $core_area core_x0 core_y0 core_x1 core_y1
-set banks [insts_of_master fakeram_256x64]
-if {[llength $banks] != 4} {
-  error "expected four owner banks, found [llength $banks]"
-}
-lassign [master_size fakeram_256x64] bank_width bank_height
-set column_x [list $core_x0 [expr {$core_x0 + $bank_width + $bank_channel}]]
-set column_orientation {MY R0}
-set y $core_y0
-foreach {west east} $banks {
-  set origin [place_on_grid $west [lindex $column_x 0] $y [lindex $column_orientation 0]]
-  place_on_grid $east [lindex $column_x 1] $y [lindex $column_orientation 1]
-  set y [expr {[lindex $origin 1] + $bank_height}]
+# chain table: north edge beside the east bank column, where the collapse unit lands, pins facing east
+proc place_macros {core} {
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  foreach name [concat [insts_of_master fakeram_256x64] [insts_of_master fakeregfile_64x64]] {
+    [[ord::get_db_block] findInst $name] setPlacementStatus UNPLACED
+  }
+  set banks [insts_of_master fakeram_256x64]
+  if {[llength $banks] != 4} {
+    error "expected four owner banks, found [llength $banks]"
+  }
+  lassign [master_size fakeram_256x64] bank_width bank_height
+  set column_x [list $core_x0 [expr {$core_x0 + $bank_width + $::bank_channel}]]
+  set y $core_y0
+  foreach {west east} $banks {
+    set origin [place_on_grid $west [lindex $column_x 0] $y MY]
+    place_on_grid $east [lindex $column_x 1] $y R0
+    set y [expr {[lindex $origin 1] + $bank_height}]
+  }
+
+  set tables [insts_of_master fakeregfile_64x64]
+  if {[llength $tables] != 1} {
+    error "expected one chain table, found [llength $tables]"
+  }
+  set table_height [lindex [master_size fakeregfile_64x64] 1]
+  set table_x [expr {[lindex $column_x 1] + $bank_width + 2 * $::macro_halo}]
+  set table_y [expr {floor(($core_y1 - $table_height) / $::macro_grid_y) * $::macro_grid_y}]
+  place_macro -macro_name [lindex $tables 0] \
+    -location [list [expr {round(ceil($table_x / $::macro_grid_x)) * $::macro_grid_x}] $table_y] \
+    -orientation MY -exact
+  return $column_x
 }
 
-# chain table on the north edge beside the east bank column, where the collapse unit lands, pins facing east
-set tables [insts_of_master fakeregfile_64x64]
-if {[llength $tables] != 1} {
-  error "expected one chain table, found [llength $tables]"
+# rows a row short of the north and south edges, so that no rail reaches past the outline
+proc outline_floorplan {width height} {
+  set core [list 0 $::row_height $width [expr {$height - $::row_height}]]
+  initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $::site
+  return $core
 }
-set table_height [lindex [master_size fakeregfile_64x64] 1]
-set table_x [expr {[lindex $column_x 1] + $bank_width + 2 * $macro_halo}]
-set table_y [expr {floor(($core_y1 - $table_height) / $macro_grid_y) * $macro_grid_y}]
-place_macro -macro_name [lindex $tables 0] \
-  -location [list [expr {round(ceil($table_x / $macro_grid_x)) * $macro_grid_x}] $table_y] \
-  -orientation MY -exact
+
+proc row_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set area [expr {$area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# Outline: the scan netlist fills $utilization of the rows that the macros and their halos leave. Widths step
+# by the macro grid across, heights by the macro grid up, and of the outlines within half a point of the
+# target the one nearest square is taken.
+set dbu [[ord::get_db_block] getDefUnits]
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set trials {}
+for {set height_steps 46} {$height_steps <= 56} {incr height_steps} {
+  set height [expr {$height_steps * $macro_grid_y}]
+  for {set width_steps 220} {$width_steps <= 280} {incr width_steps} {
+    set width [expr {$width_steps * $macro_grid_x}]
+    if {abs($width - $height) > $macro_grid_y} continue
+    place_macros [outline_floorplan $width $height]
+    cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+    set fill [expr {$cell_area / [row_area]}]
+    if {abs($fill - $utilization) <= 0.005} {
+      lappend trials [list [expr {abs($width - $height)}] $width $height $fill]
+    }
+  }
+}
+if {![llength $trials]} {
+  error "no outline gives [expr {100 * $utilization}]% of the rows to $cell_area um2 of cells"
+}
+lassign [lindex [lsort -real -index 0 $trials] 0] skew die_width die_height outline_fill
+puts [format "outline: %.3f x %.3f um, cells %.1f um2, %.2f%% of the rows" $die_width $die_height $cell_area \
+  [expr {100 * $outline_fill}]]
+set core_area [outline_floorplan $die_width $die_height]
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+source $platform/openRoad/make_tracks.tcl
+read_constraints $sdc
+set column_x [place_macros $core_area]
+set bank_width [lindex [master_size fakeram_256x64] 0]
 
 # pins on the east edge, which faces the spine, from south to north by interface
 proc port_names {patterns} {
