@@ -2,6 +2,8 @@
 .PHONY: check-floorplan-hn_slice check-floorplan-erciyes_hn check-floorplan-rejects
 
 check-floorplan-hn_slice: build/hn_slice/place/hn_slice.odb
+	$(PYTHON) scripts/check_floorplan.py --level hn_slice --stage floorplan \
+	  --def build/hn_slice/floorplan/hn_slice.def --setup flow/hn_slice/setup.tcl
 	$(PYTHON) scripts/check_floorplan.py --level hn_slice --stage place \
 	  --def build/hn_slice/place/hn_slice.def --setup flow/hn_slice/setup.tcl
 

@@ -14,10 +14,14 @@ import sys
 SLICE = "hn_slice"
 TOP = "erciyes_hn"
 
-# Standard cells and taps over the rows, once placed. The slice is sized for 53% of synthesized cells;
-# scan flops add about 7 points and port buffers and repair about 3. Below 55% the outline has grown
-# past its cells, and above 65% legalization starts to cost period.
-UTILIZATION = {SLICE: (55.0, 65.0), TOP: (0.0, 65.0)}
+# Standard cells over the rows, taps and fill aside. The slice's netlist with its scan flops fills 53% of the
+# rows at the floorplan, within a point; placement adds port buffers, ties and repair, up to 4 points more.
+UTILIZATION = {
+    (SLICE, "floorplan"): (52.0, 54.0),
+    (SLICE, "place"): (52.0, 57.0),
+    (TOP, "floorplan"): (0.0, 65.0),
+    (TOP, "place"): (0.0, 65.0),
+}
 MAX_LAYER = {SLICE: "M6", TOP: "M7"}
 MAX_CHANNEL_UM = 12.0
 MIN_ROW_UM = 14.0
@@ -263,6 +267,9 @@ def check_rows(report, design, masters):
             continue
         if "WELLTAP" in master["class"]:
             taps += 1
+            continue
+        if "SPACER" in master["class"]:
+            continue
         cells += master["width"] * master["height"]
     for x0, _, x1 in design["rows"]:
         rows += (x1 - x0) * 0.27
@@ -270,11 +277,11 @@ def check_rows(report, design, masters):
     return cells, rows
 
 
-def check_utilization(report, level, cells, rows):
-    low, high = UTILIZATION[level]
+def check_utilization(report, level, stage, cells, rows):
+    low, high = UTILIZATION[(level, stage)]
     utilization = 100.0 * cells / rows
     report.line(low <= utilization <= high, "utilization",
-                f"{utilization:.1f}% of {rows:.0f} um2 of rows ({cells:.0f} um2 of cells and taps), band {low:.0f} to {high:.0f}%")
+                f"{utilization:.1f}% of {rows:.0f} um2 of rows ({cells:.0f} um2 of cells, taps aside), band {low:.0f} to {high:.0f}%")
 
 
 def edge_of(design, pin):
@@ -478,7 +485,7 @@ def main():
         check_placement(report, design, masters, args.stage)
         check_macros(report, design, masters, float(setting(settings, "macro_halo")))
         cells, rows = check_rows(report, design, masters)
-        check_utilization(report, args.level, cells, rows)
+        check_utilization(report, args.level, args.stage, cells, rows)
         if args.level == SLICE:
             check_slice(report, settings, design, masters, args.stage)
         else:

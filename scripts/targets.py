@@ -12,7 +12,8 @@ import re
 import sys
 
 MAX_SLVT_PCT = 25.0
-MIN_SLICE_UTILIZATION_PCT = 53.0
+SLICE_UTILIZATION_PCT = 53.0
+SLICE_UTILIZATION_TOLERANCE_PCT = 1.0
 MAX_CHANNEL_UM = 12.0
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 
@@ -133,7 +134,7 @@ def master_of(masters, name):
     return masters[name]
 
 
-def check_utilization(report, path, masters, sites):
+def utilization(path, masters, sites):
     rows, components = read_def(path)
     if not rows:
         raise InputError(f"def {path}: no rows")
@@ -141,22 +142,32 @@ def check_utilization(report, path, masters, sites):
         if site not in sites:
             raise InputError(f"no LEF for site {site}")
     row_area = sum(length * sites[site] for site, length in rows)
-    cells = taps = spacers = 0.0
+    cells = taps = 0.0
     for master_name, _ in components.values():
         width, height, kind = master_of(masters, master_name)
         if kind.startswith("BLOCK"):
             continue
         if kind == "CORE WELLTAP":
             taps += width * height
-        elif kind == "CORE SPACER":
-            spacers += width * height
-        else:
+        elif kind != "CORE SPACER":
             cells += width * height
-    plain = 100.0 * cells / row_area
-    tapped = 100.0 * (cells + taps) / row_area
-    report.line(plain >= MIN_SLICE_UTILIZATION_PCT, "slice_utilization",
-                f"standard cells {plain:.1f}%, with taps {tapped:.1f}% of {row_area:.0f} um2 of rows "
-                f"(fill and decap {100.0 * spacers / row_area:.1f}% aside), at least {MIN_SLICE_UTILIZATION_PCT:.0f}%")
+    return 100.0 * cells / row_area, 100.0 * (cells + taps) / row_area, row_area
+
+
+# The specification's 53% is the netlist with its scan flops over the rows at the floorplan, taps and fill
+# aside. Placement and routing add port buffers, repair and the clock tree; their figures are reported beside.
+def check_utilization(report, floorplan_def, place_def, final_def, masters, sites):
+    plain, tapped, row_area = utilization(floorplan_def, masters, sites)
+    later = []
+    for stage, path in (("placed", place_def), ("routed", final_def)):
+        stage_plain, _, _ = utilization(path, masters, sites)
+        later.append(f"{stage} {stage_plain:.1f}%")
+    low = SLICE_UTILIZATION_PCT - SLICE_UTILIZATION_TOLERANCE_PCT
+    high = SLICE_UTILIZATION_PCT + SLICE_UTILIZATION_TOLERANCE_PCT
+    report.line(low <= plain <= high, "slice_utilization",
+                f"floorplan {plain:.1f}% of {row_area:.0f} um2 of rows ({tapped:.1f}% with taps), "
+                f"{SLICE_UTILIZATION_PCT:.0f}% within {SLICE_UTILIZATION_TOLERANCE_PCT:.0f} point; "
+                + ", ".join(later))
 
 
 def check_channels(report, path, masters):
@@ -222,7 +233,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", action="append", required=True, help="final netlist of a level, the top's last")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--slice-def", required=True)
+    parser.add_argument("--slice-floorplan-def", required=True, help="the slice's DEF after the floorplan")
+    parser.add_argument("--slice-place-def", required=True, help="the slice's DEF after placement")
+    parser.add_argument("--slice-def", required=True, help="the slice's final DEF")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--slice-bench", required=True, help="bench folder of the slice's sign-off run")
     parser.add_argument("--top-bench", required=True, help="bench folder of the top's sign-off run")
@@ -236,7 +249,8 @@ def main():
         sys.exit(1)
     steps = [
         ("slvt_share", lambda: check_slvt(report, args.netlist)),
-        ("slice_utilization", lambda: check_utilization(report, args.slice_def, masters, sites)),
+        ("slice_utilization", lambda: check_utilization(report, args.slice_floorplan_def, args.slice_place_def,
+                                                              args.slice_def, masters, sites)),
         ("channel_width", lambda: check_channels(report, args.top_def, masters)),
         ("slice_bench", lambda: check_bench(report, "slice", args.slice_bench)),
         ("top_bench", lambda: check_bench(report, "top", args.top_bench)),
