@@ -69,7 +69,8 @@ TARGETS_LEFS := $(FLAT_KIT)/lef/asap7_tech_1x_201209.lef \
 targets: scripts/targets.py
 	@mkdir -p $(FLAT_DIR)
 	$(PYTHON) scripts/targets.py --netlist $(FLAT_SLICE_OUT)/layout/final.v --netlist $(FLAT_TOP_OUT)/layout/final.v \
-	  $(addprefix --lef ,$(TARGETS_LEFS)) --slice-def $(FLAT_SLICE_OUT)/layout/final.def \
+	  $(addprefix --lef ,$(TARGETS_LEFS)) --slice-floorplan-def build/hn_slice/floorplan/hn_slice.def \
+	  --slice-place-def build/hn_slice/place/hn_slice.def --slice-def $(FLAT_SLICE_OUT)/layout/final.def \
 	  --top-def $(FLAT_TOP_OUT)/layout/final.def --slice-bench $(TARGETS_SLICE_BENCH) --top-bench $(TARGETS_TOP_BENCH) \
 	  | tee $(FLAT_DIR)/targets.txt; exit $${PIPESTATUS[0]}
 
@@ -86,6 +87,7 @@ flat-compare-rejects: scripts/flat_compare.py
 targets-rejects: scripts/targets.py
 	@mkdir -p $(FLAT_DIR)
 	@$(PYTHON) scripts/targets.py --netlist tests/cases/targets_bad/hn_slice.v $(addprefix --lef ,$(TARGETS_LEFS)) \
+	  --slice-floorplan-def tests/cases/targets_bad/hn_slice.def --slice-place-def tests/cases/targets_bad/hn_slice.def \
 	  --slice-def tests/cases/targets_bad/hn_slice.def --top-def tests/cases/targets_bad/erciyes_hn.def \
 	  --slice-bench tests/cases/targets_bad/bench --top-bench tests/cases/targets_bad > $(FLAT_DIR)/targets_rejects.txt; \
 	status=$$?; cat $(FLAT_DIR)/targets_rejects.txt; \

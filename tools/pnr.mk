@@ -55,7 +55,7 @@ build/erciyes_hn/floorplan/south_pins.txt: scripts/pin_order.py rtl/hn_pkg.sv rt
 
 $(eval $(call pnr_stage,erciyes_hn,floorplan,build/erciyes_hn/synth/erciyes_hn.v \
   build/hn_slice/views/hn_slice.lef build/hn_slice/views/hn_slice_slow.lib \
-  build/erciyes_hn/floorplan/south_pins.txt,constraints/erciyes_hn_func.sdc))
+  build/erciyes_hn/floorplan/south_pins.txt,constraints/erciyes_hn_func.sdc flow/erciyes_hn/bumps.tcl))
 $(eval $(call pnr_stage,erciyes_hn,place,build/erciyes_hn/floorplan/erciyes_hn.odb,constraints/erciyes_hn_func.sdc))
 
 .PHONY: place

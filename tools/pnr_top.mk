@@ -16,7 +16,7 @@ gds-erciyes_hn: build/erciyes_hn/final/erciyes_hn.gds
 # static drop of a stage from the bumps, as sign-off feeds it, with the grid plan's loads (an estimate)
 IR_STAGE ?= final
 build/erciyes_hn/$(IR_STAGE)/ir/summary.txt: build/erciyes_hn/$(IR_STAGE)/erciyes_hn.odb flow/erciyes_hn/ir.tcl \
-  flow/erciyes_hn/setup.tcl
+  flow/erciyes_hn/bumps.tcl flow/erciyes_hn/setup.tcl
 	FLOW_STAGE=$(IR_STAGE) openroad -threads $(PNR_THREADS) -no_splash -exit flow/erciyes_hn/ir.tcl \
 	  > build/erciyes_hn/$(IR_STAGE)/ir.log 2>&1 || { rm -f $@; exit 1; }
 
