@@ -8,7 +8,7 @@ source flow/erciyes_hn/slices.tcl
 load_setup erciyes_hn
 
 set corners {slow fast}
-load_stage_corners route $corners
+load_stage_corners eco $corners
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]

@@ -7,7 +7,7 @@ source flow/lib/route.tcl
 load_setup hn_slice
 
 set corners {slow fast}
-load_stage_corners route $corners
+load_stage_corners eco $corners
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
