@@ -61,12 +61,13 @@ $(eval $(call pnr_stage,erciyes_hn,place,build/erciyes_hn/floorplan/erciyes_hn.o
 .PHONY: place
 place: place-hn_slice views-hn_slice place-erciyes_hn
 
-# clock tree, route and final stages of each level, each from the stage before it: flow/LEVEL/clock.tcl,
-# route.tcl and final.tcl, with every file of the flow library and the project's reports in their stamps
-FLOW_LIB_ALL = $(sort $(FLOW_LIB) $(wildcard flow/lib/*.tcl scripts/*.tcl))
+# clock tree, route, ECO and final stages of each level, each from the stage before it: flow/LEVEL/clock.tcl,
+# route.tcl, eco.tcl and final.tcl, with every file of the flow library and the project's reports in their stamps
+FLOW_LIB_ALL = $(sort $(FLOW_LIB) $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl)) $(wildcard scripts/*.tcl))
 define pnr_late_stages
 $(call pnr_stage,$(1),cts,build/$(1)/place/$(1).odb,$(FLOW_LIB_ALL) constraints/$(1)_func.sdc)
 $(call pnr_stage,$(1),route,build/$(1)/cts/$(1).odb,$(FLOW_LIB_ALL) constraints/$(1)_func.sdc)
-$(call pnr_stage,$(1),final,build/$(1)/route/$(1).odb,$(FLOW_LIB_ALL) constraints/$(1)_func.sdc)
+$(call pnr_stage,$(1),eco,build/$(1)/route/$(1).odb,$(FLOW_LIB_ALL) flow/lib/eco.tcl constraints/$(1)_func.sdc)
+$(call pnr_stage,$(1),final,build/$(1)/eco/$(1).odb,$(FLOW_LIB_ALL) constraints/$(1)_func.sdc)
 endef
 $(foreach level,hn_slice erciyes_hn,$(eval $(call pnr_late_stages,$(level))))

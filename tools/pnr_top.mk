@@ -1,7 +1,7 @@
 # Top level beyond the generic stage rules: the top's own procs in the later stages' inputs, the final GDS with the
 # slice's layout as instances, the drop estimate of a stage, and the drop budget across the two levels.
 
-$(foreach stage,cts route final,build/erciyes_hn/$(stage)/erciyes_hn.odb): flow/erciyes_hn/slices.tcl
+$(foreach stage,cts route eco final,build/erciyes_hn/$(stage)/erciyes_hn.odb): flow/erciyes_hn/slices.tcl
 
 build/erciyes_hn/final/erciyes_hn.gds: build/erciyes_hn/final/erciyes_hn.odb build/hn_slice/final/hn_slice.gds \
   build/hn_slice/views/hn_slice.lef flow/lib/stream_gds.py
