@@ -15,18 +15,18 @@ read_constraints $sdc
 set_propagated_clock [all_clocks]
 read_extraction
 
-# Setup keeps 10 ps and hold 8 ps in hand at the router's extraction, for the difference to sign-off's.
-set setup_margin 10
-set hold_margin 8
+# The SDC's uncertainty is the sign-off margin, so the ECO repairs only what misses it. Hold keeps 2 ps in hand
+# for the difference between the router's extraction and sign-off's; a higher margin at the top buffered
+# 1,900 scan inputs for 3 ps.
+set setup_margin 5
+set hold_margin 2
 lassign [eco_misses $corners $setup_margin $hold_margin] before classes
 puts "eco: before [dict get $before setup_ws_slow_ps] ps setup, [dict get $before hold_ws_fast_ps] ps hold, misses {$classes}"
 file mkdir [stage_dir eco]/reports
 if {[llength $classes]} {
   global_route -start_incremental
   # Case analysis holds scan_en and test_mode, which hides the slew on their nets from repair; sign-off judges it.
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  eco_repair $classes $setup_margin $hold_margin
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  eco_repair $classes $setup_margin $hold_margin {scan_en test_mode}
   global_route -end_incremental
   detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc [stage_dir eco]/reports/route_drc.rpt -verbose 1

@@ -25,7 +25,7 @@ set tap_distance 25
 # the grid plan).
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_margin 4.0
+set bump_margin 2.0
 set spine_m5_pitch 1.35
 set buffer_m5_pitch 1.35
 set buffer_m5_offset 2.0

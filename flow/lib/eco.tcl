@@ -1,6 +1,8 @@
 # called from a level's eco.tcl on its routed database, with every corner loaded and parasitics extracted:
 #   eco_misses CORNERS SETUP_MARGIN HOLD_MARGIN   what the layout still misses: figures, and a list of classes
-#   eco_repair CLASSES SETUP_MARGIN HOLD_MARGIN   repairs those classes in place, routes the touched nets again
+#   eco_repair CLASSES SETUP_MARGIN HOLD_MARGIN ?CASE_PORTS?
+#                                                 repairs those classes in place, routes the touched nets again;
+#                                                 case analysis on CASE_PORTS is lifted for the electrical repair
 
 proc eco_misses {corners setup_margin hold_margin} {
   set figures {}
@@ -36,14 +38,20 @@ proc eco::placement {} {
   return $places
 }
 
-proc eco_repair {classes setup_margin hold_margin} {
+proc eco_repair {classes setup_margin hold_margin {case_ports {}}} {
   set block [ord::get_db_block]
   remove_fillers
   set before [eco::placement]
 
   # edits on the routed layout's parasitics; only new and resized cells may move
   if {"electrical" in $classes} {
-    repair_design
+    if {[llength $case_ports]} {
+      unset_case_analysis [get_ports $case_ports]
+      repair_design -case_ports
+      set_case_analysis 0 [get_ports $case_ports]
+    } else {
+      repair_design
+    }
   }
   if {"setup" in $classes} {
     repair_timing -setup -setup_margin $setup_margin
