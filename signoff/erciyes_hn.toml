@@ -8,420 +8,523 @@ def = "build/erciyes_hn/final/erciyes_hn.def"
 gds = "build/erciyes_hn/final/erciyes_hn.gds"
 
 [power]
-# Bumps of the package's 50 um array, six columns from x = 8.056 um and four rows from y = 34.08 um, VDD where
+# Bumps of the package's 50 um array, six columns from x = 10.648 um and five rows from y = 13.4 um, VDD where
 # column and row add up to an even number. Each 16 um pad lands on two M9 straps of its rail, given as points
-# 2 um apart along them (doc/grid.rst). The list is written by flow/erciyes_hn/ir.tcl from the layout.
+# 2 um apart along them (doc/grid.rst). The list is written by flow/erciyes_hn/ir.tcl from the layout
+# (build/erciyes_hn/final/ir/sources.toml).
 sources.VDD = [
-  # bump at (8.056, 34.080)
-  ["M9", 12.743, 27.080],
-  ["M9", 12.743, 29.080],
-  ["M9", 12.743, 31.080],
-  ["M9", 12.743, 33.080],
-  ["M9", 12.743, 35.080],
-  ["M9", 12.743, 37.080],
-  ["M9", 12.743, 39.080],
-  ["M9", 12.743, 41.080],
-  ["M9", 6.493, 27.080],
-  ["M9", 6.493, 29.080],
-  ["M9", 6.493, 31.080],
-  ["M9", 6.493, 33.080],
-  ["M9", 6.493, 35.080],
-  ["M9", 6.493, 37.080],
-  ["M9", 6.493, 39.080],
-  ["M9", 6.493, 41.080],
-  # bump at (8.056, 134.080)
-  ["M9", 12.743, 127.080],
-  ["M9", 12.743, 129.080],
-  ["M9", 12.743, 131.080],
-  ["M9", 12.743, 133.080],
-  ["M9", 12.743, 135.080],
-  ["M9", 12.743, 137.080],
-  ["M9", 12.743, 139.080],
-  ["M9", 12.743, 141.080],
-  ["M9", 6.493, 127.080],
-  ["M9", 6.493, 129.080],
-  ["M9", 6.493, 131.080],
-  ["M9", 6.493, 133.080],
-  ["M9", 6.493, 135.080],
-  ["M9", 6.493, 137.080],
-  ["M9", 6.493, 139.080],
-  ["M9", 6.493, 141.080],
-  # bump at (58.056, 84.080)
-  ["M9", 62.743, 77.080],
-  ["M9", 62.743, 79.080],
-  ["M9", 62.743, 81.080],
-  ["M9", 62.743, 83.080],
-  ["M9", 62.743, 85.080],
-  ["M9", 62.743, 87.080],
-  ["M9", 62.743, 89.080],
-  ["M9", 62.743, 91.080],
-  ["M9", 56.493, 77.080],
-  ["M9", 56.493, 79.080],
-  ["M9", 56.493, 81.080],
-  ["M9", 56.493, 83.080],
-  ["M9", 56.493, 85.080],
-  ["M9", 56.493, 87.080],
-  ["M9", 56.493, 89.080],
-  ["M9", 56.493, 91.080],
-  # bump at (58.056, 184.080)
-  ["M9", 62.743, 177.080],
-  ["M9", 62.743, 179.080],
-  ["M9", 62.743, 181.080],
-  ["M9", 62.743, 183.080],
-  ["M9", 62.743, 185.080],
-  ["M9", 62.743, 187.080],
-  ["M9", 62.743, 189.080],
-  ["M9", 62.743, 191.080],
-  ["M9", 56.493, 177.080],
-  ["M9", 56.493, 179.080],
-  ["M9", 56.493, 181.080],
-  ["M9", 56.493, 183.080],
-  ["M9", 56.493, 185.080],
-  ["M9", 56.493, 187.080],
-  ["M9", 56.493, 189.080],
-  ["M9", 56.493, 191.080],
-  # bump at (108.056, 34.080)
-  ["M9", 112.743, 27.080],
-  ["M9", 112.743, 29.080],
-  ["M9", 112.743, 31.080],
-  ["M9", 112.743, 33.080],
-  ["M9", 112.743, 35.080],
-  ["M9", 112.743, 37.080],
-  ["M9", 112.743, 39.080],
-  ["M9", 112.743, 41.080],
-  ["M9", 106.493, 27.080],
-  ["M9", 106.493, 29.080],
-  ["M9", 106.493, 31.080],
-  ["M9", 106.493, 33.080],
-  ["M9", 106.493, 35.080],
-  ["M9", 106.493, 37.080],
-  ["M9", 106.493, 39.080],
-  ["M9", 106.493, 41.080],
-  # bump at (108.056, 134.080)
-  ["M9", 112.743, 127.080],
-  ["M9", 112.743, 129.080],
-  ["M9", 112.743, 131.080],
-  ["M9", 112.743, 133.080],
-  ["M9", 112.743, 135.080],
-  ["M9", 112.743, 137.080],
-  ["M9", 112.743, 139.080],
-  ["M9", 112.743, 141.080],
-  ["M9", 106.493, 127.080],
-  ["M9", 106.493, 129.080],
-  ["M9", 106.493, 131.080],
-  ["M9", 106.493, 133.080],
-  ["M9", 106.493, 135.080],
-  ["M9", 106.493, 137.080],
-  ["M9", 106.493, 139.080],
-  ["M9", 106.493, 141.080],
-  # bump at (158.056, 84.080)
-  ["M9", 162.743, 77.080],
-  ["M9", 162.743, 79.080],
-  ["M9", 162.743, 81.080],
-  ["M9", 162.743, 83.080],
-  ["M9", 162.743, 85.080],
-  ["M9", 162.743, 87.080],
-  ["M9", 162.743, 89.080],
-  ["M9", 162.743, 91.080],
-  ["M9", 156.493, 77.080],
-  ["M9", 156.493, 79.080],
-  ["M9", 156.493, 81.080],
-  ["M9", 156.493, 83.080],
-  ["M9", 156.493, 85.080],
-  ["M9", 156.493, 87.080],
-  ["M9", 156.493, 89.080],
-  ["M9", 156.493, 91.080],
-  # bump at (158.056, 184.080)
-  ["M9", 162.743, 177.080],
-  ["M9", 162.743, 179.080],
-  ["M9", 162.743, 181.080],
-  ["M9", 162.743, 183.080],
-  ["M9", 162.743, 185.080],
-  ["M9", 162.743, 187.080],
-  ["M9", 162.743, 189.080],
-  ["M9", 162.743, 191.080],
-  ["M9", 156.493, 177.080],
-  ["M9", 156.493, 179.080],
-  ["M9", 156.493, 181.080],
-  ["M9", 156.493, 183.080],
-  ["M9", 156.493, 185.080],
-  ["M9", 156.493, 187.080],
-  ["M9", 156.493, 189.080],
-  ["M9", 156.493, 191.080],
-  # bump at (208.056, 34.080)
-  ["M9", 212.743, 27.080],
-  ["M9", 212.743, 29.080],
-  ["M9", 212.743, 31.080],
-  ["M9", 212.743, 33.080],
-  ["M9", 212.743, 35.080],
-  ["M9", 212.743, 37.080],
-  ["M9", 212.743, 39.080],
-  ["M9", 212.743, 41.080],
-  ["M9", 206.493, 27.080],
-  ["M9", 206.493, 29.080],
-  ["M9", 206.493, 31.080],
-  ["M9", 206.493, 33.080],
-  ["M9", 206.493, 35.080],
-  ["M9", 206.493, 37.080],
-  ["M9", 206.493, 39.080],
-  ["M9", 206.493, 41.080],
-  # bump at (208.056, 134.080)
-  ["M9", 212.743, 127.080],
-  ["M9", 212.743, 129.080],
-  ["M9", 212.743, 131.080],
-  ["M9", 212.743, 133.080],
-  ["M9", 212.743, 135.080],
-  ["M9", 212.743, 137.080],
-  ["M9", 212.743, 139.080],
-  ["M9", 212.743, 141.080],
-  ["M9", 206.493, 127.080],
-  ["M9", 206.493, 129.080],
-  ["M9", 206.493, 131.080],
-  ["M9", 206.493, 133.080],
-  ["M9", 206.493, 135.080],
-  ["M9", 206.493, 137.080],
-  ["M9", 206.493, 139.080],
-  ["M9", 206.493, 141.080],
-  # bump at (258.056, 84.080)
-  ["M9", 262.743, 77.080],
-  ["M9", 262.743, 79.080],
-  ["M9", 262.743, 81.080],
-  ["M9", 262.743, 83.080],
-  ["M9", 262.743, 85.080],
-  ["M9", 262.743, 87.080],
-  ["M9", 262.743, 89.080],
-  ["M9", 262.743, 91.080],
-  ["M9", 256.493, 77.080],
-  ["M9", 256.493, 79.080],
-  ["M9", 256.493, 81.080],
-  ["M9", 256.493, 83.080],
-  ["M9", 256.493, 85.080],
-  ["M9", 256.493, 87.080],
-  ["M9", 256.493, 89.080],
-  ["M9", 256.493, 91.080],
-  # bump at (258.056, 184.080)
-  ["M9", 262.743, 177.080],
-  ["M9", 262.743, 179.080],
-  ["M9", 262.743, 181.080],
-  ["M9", 262.743, 183.080],
-  ["M9", 262.743, 185.080],
-  ["M9", 262.743, 187.080],
-  ["M9", 262.743, 189.080],
-  ["M9", 262.743, 191.080],
-  ["M9", 256.493, 177.080],
-  ["M9", 256.493, 179.080],
-  ["M9", 256.493, 181.080],
-  ["M9", 256.493, 183.080],
-  ["M9", 256.493, 185.080],
-  ["M9", 256.493, 187.080],
-  ["M9", 256.493, 189.080],
-  ["M9", 256.493, 191.080],
+  # bump at (10.648, 13.400)
+  ["M9", 15.335, 6.400],
+  ["M9", 15.335, 8.400],
+  ["M9", 15.335, 10.400],
+  ["M9", 15.335, 12.400],
+  ["M9", 15.335, 14.400],
+  ["M9", 15.335, 16.400],
+  ["M9", 15.335, 18.400],
+  ["M9", 15.335, 20.400],
+  ["M9", 9.085, 6.400],
+  ["M9", 9.085, 8.400],
+  ["M9", 9.085, 10.400],
+  ["M9", 9.085, 12.400],
+  ["M9", 9.085, 14.400],
+  ["M9", 9.085, 16.400],
+  ["M9", 9.085, 18.400],
+  ["M9", 9.085, 20.400],
+  # bump at (10.648, 113.400)
+  ["M9", 15.335, 106.400],
+  ["M9", 15.335, 108.400],
+  ["M9", 15.335, 110.400],
+  ["M9", 15.335, 112.400],
+  ["M9", 15.335, 114.400],
+  ["M9", 15.335, 116.400],
+  ["M9", 15.335, 118.400],
+  ["M9", 15.335, 120.400],
+  ["M9", 9.085, 106.400],
+  ["M9", 9.085, 108.400],
+  ["M9", 9.085, 110.400],
+  ["M9", 9.085, 112.400],
+  ["M9", 9.085, 114.400],
+  ["M9", 9.085, 116.400],
+  ["M9", 9.085, 118.400],
+  ["M9", 9.085, 120.400],
+  # bump at (10.648, 213.400)
+  ["M9", 15.335, 206.400],
+  ["M9", 15.335, 208.400],
+  ["M9", 15.335, 210.400],
+  ["M9", 15.335, 212.400],
+  ["M9", 15.335, 214.400],
+  ["M9", 15.335, 216.400],
+  ["M9", 15.335, 218.400],
+  ["M9", 15.335, 220.400],
+  ["M9", 9.085, 206.400],
+  ["M9", 9.085, 208.400],
+  ["M9", 9.085, 210.400],
+  ["M9", 9.085, 212.400],
+  ["M9", 9.085, 214.400],
+  ["M9", 9.085, 216.400],
+  ["M9", 9.085, 218.400],
+  ["M9", 9.085, 220.400],
+  # bump at (60.648, 63.400)
+  ["M9", 65.335, 56.400],
+  ["M9", 65.335, 58.400],
+  ["M9", 65.335, 60.400],
+  ["M9", 65.335, 62.400],
+  ["M9", 65.335, 64.400],
+  ["M9", 65.335, 66.400],
+  ["M9", 65.335, 68.400],
+  ["M9", 65.335, 70.400],
+  ["M9", 59.085, 56.400],
+  ["M9", 59.085, 58.400],
+  ["M9", 59.085, 60.400],
+  ["M9", 59.085, 62.400],
+  ["M9", 59.085, 64.400],
+  ["M9", 59.085, 66.400],
+  ["M9", 59.085, 68.400],
+  ["M9", 59.085, 70.400],
+  # bump at (60.648, 163.400)
+  ["M9", 65.335, 156.400],
+  ["M9", 65.335, 158.400],
+  ["M9", 65.335, 160.400],
+  ["M9", 65.335, 162.400],
+  ["M9", 65.335, 164.400],
+  ["M9", 65.335, 166.400],
+  ["M9", 65.335, 168.400],
+  ["M9", 65.335, 170.400],
+  ["M9", 59.085, 156.400],
+  ["M9", 59.085, 158.400],
+  ["M9", 59.085, 160.400],
+  ["M9", 59.085, 162.400],
+  ["M9", 59.085, 164.400],
+  ["M9", 59.085, 166.400],
+  ["M9", 59.085, 168.400],
+  ["M9", 59.085, 170.400],
+  # bump at (110.648, 13.400)
+  ["M9", 115.335, 6.400],
+  ["M9", 115.335, 8.400],
+  ["M9", 115.335, 10.400],
+  ["M9", 115.335, 12.400],
+  ["M9", 115.335, 14.400],
+  ["M9", 115.335, 16.400],
+  ["M9", 115.335, 18.400],
+  ["M9", 115.335, 20.400],
+  ["M9", 109.085, 6.400],
+  ["M9", 109.085, 8.400],
+  ["M9", 109.085, 10.400],
+  ["M9", 109.085, 12.400],
+  ["M9", 109.085, 14.400],
+  ["M9", 109.085, 16.400],
+  ["M9", 109.085, 18.400],
+  ["M9", 109.085, 20.400],
+  # bump at (110.648, 113.400)
+  ["M9", 115.335, 106.400],
+  ["M9", 115.335, 108.400],
+  ["M9", 115.335, 110.400],
+  ["M9", 115.335, 112.400],
+  ["M9", 115.335, 114.400],
+  ["M9", 115.335, 116.400],
+  ["M9", 115.335, 118.400],
+  ["M9", 115.335, 120.400],
+  ["M9", 109.085, 106.400],
+  ["M9", 109.085, 108.400],
+  ["M9", 109.085, 110.400],
+  ["M9", 109.085, 112.400],
+  ["M9", 109.085, 114.400],
+  ["M9", 109.085, 116.400],
+  ["M9", 109.085, 118.400],
+  ["M9", 109.085, 120.400],
+  # bump at (110.648, 213.400)
+  ["M9", 115.335, 206.400],
+  ["M9", 115.335, 208.400],
+  ["M9", 115.335, 210.400],
+  ["M9", 115.335, 212.400],
+  ["M9", 115.335, 214.400],
+  ["M9", 115.335, 216.400],
+  ["M9", 115.335, 218.400],
+  ["M9", 115.335, 220.400],
+  ["M9", 109.085, 206.400],
+  ["M9", 109.085, 208.400],
+  ["M9", 109.085, 210.400],
+  ["M9", 109.085, 212.400],
+  ["M9", 109.085, 214.400],
+  ["M9", 109.085, 216.400],
+  ["M9", 109.085, 218.400],
+  ["M9", 109.085, 220.400],
+  # bump at (160.648, 63.400)
+  ["M9", 165.335, 56.400],
+  ["M9", 165.335, 58.400],
+  ["M9", 165.335, 60.400],
+  ["M9", 165.335, 62.400],
+  ["M9", 165.335, 64.400],
+  ["M9", 165.335, 66.400],
+  ["M9", 165.335, 68.400],
+  ["M9", 165.335, 70.400],
+  ["M9", 159.085, 56.400],
+  ["M9", 159.085, 58.400],
+  ["M9", 159.085, 60.400],
+  ["M9", 159.085, 62.400],
+  ["M9", 159.085, 64.400],
+  ["M9", 159.085, 66.400],
+  ["M9", 159.085, 68.400],
+  ["M9", 159.085, 70.400],
+  # bump at (160.648, 163.400)
+  ["M9", 165.335, 156.400],
+  ["M9", 165.335, 158.400],
+  ["M9", 165.335, 160.400],
+  ["M9", 165.335, 162.400],
+  ["M9", 165.335, 164.400],
+  ["M9", 165.335, 166.400],
+  ["M9", 165.335, 168.400],
+  ["M9", 165.335, 170.400],
+  ["M9", 159.085, 156.400],
+  ["M9", 159.085, 158.400],
+  ["M9", 159.085, 160.400],
+  ["M9", 159.085, 162.400],
+  ["M9", 159.085, 164.400],
+  ["M9", 159.085, 166.400],
+  ["M9", 159.085, 168.400],
+  ["M9", 159.085, 170.400],
+  # bump at (210.648, 13.400)
+  ["M9", 215.335, 6.400],
+  ["M9", 215.335, 8.400],
+  ["M9", 215.335, 10.400],
+  ["M9", 215.335, 12.400],
+  ["M9", 215.335, 14.400],
+  ["M9", 215.335, 16.400],
+  ["M9", 215.335, 18.400],
+  ["M9", 215.335, 20.400],
+  ["M9", 209.085, 6.400],
+  ["M9", 209.085, 8.400],
+  ["M9", 209.085, 10.400],
+  ["M9", 209.085, 12.400],
+  ["M9", 209.085, 14.400],
+  ["M9", 209.085, 16.400],
+  ["M9", 209.085, 18.400],
+  ["M9", 209.085, 20.400],
+  # bump at (210.648, 113.400)
+  ["M9", 215.335, 106.400],
+  ["M9", 215.335, 108.400],
+  ["M9", 215.335, 110.400],
+  ["M9", 215.335, 112.400],
+  ["M9", 215.335, 114.400],
+  ["M9", 215.335, 116.400],
+  ["M9", 215.335, 118.400],
+  ["M9", 215.335, 120.400],
+  ["M9", 209.085, 106.400],
+  ["M9", 209.085, 108.400],
+  ["M9", 209.085, 110.400],
+  ["M9", 209.085, 112.400],
+  ["M9", 209.085, 114.400],
+  ["M9", 209.085, 116.400],
+  ["M9", 209.085, 118.400],
+  ["M9", 209.085, 120.400],
+  # bump at (210.648, 213.400)
+  ["M9", 215.335, 206.400],
+  ["M9", 215.335, 208.400],
+  ["M9", 215.335, 210.400],
+  ["M9", 215.335, 212.400],
+  ["M9", 215.335, 214.400],
+  ["M9", 215.335, 216.400],
+  ["M9", 215.335, 218.400],
+  ["M9", 215.335, 220.400],
+  ["M9", 209.085, 206.400],
+  ["M9", 209.085, 208.400],
+  ["M9", 209.085, 210.400],
+  ["M9", 209.085, 212.400],
+  ["M9", 209.085, 214.400],
+  ["M9", 209.085, 216.400],
+  ["M9", 209.085, 218.400],
+  ["M9", 209.085, 220.400],
+  # bump at (260.648, 63.400)
+  ["M9", 265.335, 56.400],
+  ["M9", 265.335, 58.400],
+  ["M9", 265.335, 60.400],
+  ["M9", 265.335, 62.400],
+  ["M9", 265.335, 64.400],
+  ["M9", 265.335, 66.400],
+  ["M9", 265.335, 68.400],
+  ["M9", 265.335, 70.400],
+  ["M9", 259.085, 56.400],
+  ["M9", 259.085, 58.400],
+  ["M9", 259.085, 60.400],
+  ["M9", 259.085, 62.400],
+  ["M9", 259.085, 64.400],
+  ["M9", 259.085, 66.400],
+  ["M9", 259.085, 68.400],
+  ["M9", 259.085, 70.400],
+  # bump at (260.648, 163.400)
+  ["M9", 265.335, 156.400],
+  ["M9", 265.335, 158.400],
+  ["M9", 265.335, 160.400],
+  ["M9", 265.335, 162.400],
+  ["M9", 265.335, 164.400],
+  ["M9", 265.335, 166.400],
+  ["M9", 265.335, 168.400],
+  ["M9", 265.335, 170.400],
+  ["M9", 259.085, 156.400],
+  ["M9", 259.085, 158.400],
+  ["M9", 259.085, 160.400],
+  ["M9", 259.085, 162.400],
+  ["M9", 259.085, 164.400],
+  ["M9", 259.085, 166.400],
+  ["M9", 259.085, 168.400],
+  ["M9", 259.085, 170.400],
 ]
 sources.VSS = [
-  # bump at (8.056, 84.080)
-  ["M9", 9.618, 77.080],
-  ["M9", 9.618, 79.080],
-  ["M9", 9.618, 81.080],
-  ["M9", 9.618, 83.080],
-  ["M9", 9.618, 85.080],
-  ["M9", 9.618, 87.080],
-  ["M9", 9.618, 89.080],
-  ["M9", 9.618, 91.080],
-  ["M9", 3.368, 77.080],
-  ["M9", 3.368, 79.080],
-  ["M9", 3.368, 81.080],
-  ["M9", 3.368, 83.080],
-  ["M9", 3.368, 85.080],
-  ["M9", 3.368, 87.080],
-  ["M9", 3.368, 89.080],
-  ["M9", 3.368, 91.080],
-  # bump at (8.056, 184.080)
-  ["M9", 9.618, 177.080],
-  ["M9", 9.618, 179.080],
-  ["M9", 9.618, 181.080],
-  ["M9", 9.618, 183.080],
-  ["M9", 9.618, 185.080],
-  ["M9", 9.618, 187.080],
-  ["M9", 9.618, 189.080],
-  ["M9", 9.618, 191.080],
-  ["M9", 3.368, 177.080],
-  ["M9", 3.368, 179.080],
-  ["M9", 3.368, 181.080],
-  ["M9", 3.368, 183.080],
-  ["M9", 3.368, 185.080],
-  ["M9", 3.368, 187.080],
-  ["M9", 3.368, 189.080],
-  ["M9", 3.368, 191.080],
-  # bump at (58.056, 34.080)
-  ["M9", 59.618, 27.080],
-  ["M9", 59.618, 29.080],
-  ["M9", 59.618, 31.080],
-  ["M9", 59.618, 33.080],
-  ["M9", 59.618, 35.080],
-  ["M9", 59.618, 37.080],
-  ["M9", 59.618, 39.080],
-  ["M9", 59.618, 41.080],
-  ["M9", 53.368, 27.080],
-  ["M9", 53.368, 29.080],
-  ["M9", 53.368, 31.080],
-  ["M9", 53.368, 33.080],
-  ["M9", 53.368, 35.080],
-  ["M9", 53.368, 37.080],
-  ["M9", 53.368, 39.080],
-  ["M9", 53.368, 41.080],
-  # bump at (58.056, 134.080)
-  ["M9", 59.618, 127.080],
-  ["M9", 59.618, 129.080],
-  ["M9", 59.618, 131.080],
-  ["M9", 59.618, 133.080],
-  ["M9", 59.618, 135.080],
-  ["M9", 59.618, 137.080],
-  ["M9", 59.618, 139.080],
-  ["M9", 59.618, 141.080],
-  ["M9", 53.368, 127.080],
-  ["M9", 53.368, 129.080],
-  ["M9", 53.368, 131.080],
-  ["M9", 53.368, 133.080],
-  ["M9", 53.368, 135.080],
-  ["M9", 53.368, 137.080],
-  ["M9", 53.368, 139.080],
-  ["M9", 53.368, 141.080],
-  # bump at (108.056, 84.080)
-  ["M9", 109.618, 77.080],
-  ["M9", 109.618, 79.080],
-  ["M9", 109.618, 81.080],
-  ["M9", 109.618, 83.080],
-  ["M9", 109.618, 85.080],
-  ["M9", 109.618, 87.080],
-  ["M9", 109.618, 89.080],
-  ["M9", 109.618, 91.080],
-  ["M9", 103.368, 77.080],
-  ["M9", 103.368, 79.080],
-  ["M9", 103.368, 81.080],
-  ["M9", 103.368, 83.080],
-  ["M9", 103.368, 85.080],
-  ["M9", 103.368, 87.080],
-  ["M9", 103.368, 89.080],
-  ["M9", 103.368, 91.080],
-  # bump at (108.056, 184.080)
-  ["M9", 109.618, 177.080],
-  ["M9", 109.618, 179.080],
-  ["M9", 109.618, 181.080],
-  ["M9", 109.618, 183.080],
-  ["M9", 109.618, 185.080],
-  ["M9", 109.618, 187.080],
-  ["M9", 109.618, 189.080],
-  ["M9", 109.618, 191.080],
-  ["M9", 103.368, 177.080],
-  ["M9", 103.368, 179.080],
-  ["M9", 103.368, 181.080],
-  ["M9", 103.368, 183.080],
-  ["M9", 103.368, 185.080],
-  ["M9", 103.368, 187.080],
-  ["M9", 103.368, 189.080],
-  ["M9", 103.368, 191.080],
-  # bump at (158.056, 34.080)
-  ["M9", 159.618, 27.080],
-  ["M9", 159.618, 29.080],
-  ["M9", 159.618, 31.080],
-  ["M9", 159.618, 33.080],
-  ["M9", 159.618, 35.080],
-  ["M9", 159.618, 37.080],
-  ["M9", 159.618, 39.080],
-  ["M9", 159.618, 41.080],
-  ["M9", 153.368, 27.080],
-  ["M9", 153.368, 29.080],
-  ["M9", 153.368, 31.080],
-  ["M9", 153.368, 33.080],
-  ["M9", 153.368, 35.080],
-  ["M9", 153.368, 37.080],
-  ["M9", 153.368, 39.080],
-  ["M9", 153.368, 41.080],
-  # bump at (158.056, 134.080)
-  ["M9", 159.618, 127.080],
-  ["M9", 159.618, 129.080],
-  ["M9", 159.618, 131.080],
-  ["M9", 159.618, 133.080],
-  ["M9", 159.618, 135.080],
-  ["M9", 159.618, 137.080],
-  ["M9", 159.618, 139.080],
-  ["M9", 159.618, 141.080],
-  ["M9", 153.368, 127.080],
-  ["M9", 153.368, 129.080],
-  ["M9", 153.368, 131.080],
-  ["M9", 153.368, 133.080],
-  ["M9", 153.368, 135.080],
-  ["M9", 153.368, 137.080],
-  ["M9", 153.368, 139.080],
-  ["M9", 153.368, 141.080],
-  # bump at (208.056, 84.080)
-  ["M9", 209.618, 77.080],
-  ["M9", 209.618, 79.080],
-  ["M9", 209.618, 81.080],
-  ["M9", 209.618, 83.080],
-  ["M9", 209.618, 85.080],
-  ["M9", 209.618, 87.080],
-  ["M9", 209.618, 89.080],
-  ["M9", 209.618, 91.080],
-  ["M9", 203.368, 77.080],
-  ["M9", 203.368, 79.080],
-  ["M9", 203.368, 81.080],
-  ["M9", 203.368, 83.080],
-  ["M9", 203.368, 85.080],
-  ["M9", 203.368, 87.080],
-  ["M9", 203.368, 89.080],
-  ["M9", 203.368, 91.080],
-  # bump at (208.056, 184.080)
-  ["M9", 209.618, 177.080],
-  ["M9", 209.618, 179.080],
-  ["M9", 209.618, 181.080],
-  ["M9", 209.618, 183.080],
-  ["M9", 209.618, 185.080],
-  ["M9", 209.618, 187.080],
-  ["M9", 209.618, 189.080],
-  ["M9", 209.618, 191.080],
-  ["M9", 203.368, 177.080],
-  ["M9", 203.368, 179.080],
-  ["M9", 203.368, 181.080],
-  ["M9", 203.368, 183.080],
-  ["M9", 203.368, 185.080],
-  ["M9", 203.368, 187.080],
-  ["M9", 203.368, 189.080],
-  ["M9", 203.368, 191.080],
-  # bump at (258.056, 34.080)
-  ["M9", 259.618, 27.080],
-  ["M9", 259.618, 29.080],
-  ["M9", 259.618, 31.080],
-  ["M9", 259.618, 33.080],
-  ["M9", 259.618, 35.080],
-  ["M9", 259.618, 37.080],
-  ["M9", 259.618, 39.080],
-  ["M9", 259.618, 41.080],
-  ["M9", 253.368, 27.080],
-  ["M9", 253.368, 29.080],
-  ["M9", 253.368, 31.080],
-  ["M9", 253.368, 33.080],
-  ["M9", 253.368, 35.080],
-  ["M9", 253.368, 37.080],
-  ["M9", 253.368, 39.080],
-  ["M9", 253.368, 41.080],
-  # bump at (258.056, 134.080)
-  ["M9", 259.618, 127.080],
-  ["M9", 259.618, 129.080],
-  ["M9", 259.618, 131.080],
-  ["M9", 259.618, 133.080],
-  ["M9", 259.618, 135.080],
-  ["M9", 259.618, 137.080],
-  ["M9", 259.618, 139.080],
-  ["M9", 259.618, 141.080],
-  ["M9", 253.368, 127.080],
-  ["M9", 253.368, 129.080],
-  ["M9", 253.368, 131.080],
-  ["M9", 253.368, 133.080],
-  ["M9", 253.368, 135.080],
-  ["M9", 253.368, 137.080],
-  ["M9", 253.368, 139.080],
-  ["M9", 253.368, 141.080],
+  # bump at (10.648, 63.400)
+  ["M9", 12.210, 56.400],
+  ["M9", 12.210, 58.400],
+  ["M9", 12.210, 60.400],
+  ["M9", 12.210, 62.400],
+  ["M9", 12.210, 64.400],
+  ["M9", 12.210, 66.400],
+  ["M9", 12.210, 68.400],
+  ["M9", 12.210, 70.400],
+  ["M9", 5.960, 56.400],
+  ["M9", 5.960, 58.400],
+  ["M9", 5.960, 60.400],
+  ["M9", 5.960, 62.400],
+  ["M9", 5.960, 64.400],
+  ["M9", 5.960, 66.400],
+  ["M9", 5.960, 68.400],
+  ["M9", 5.960, 70.400],
+  # bump at (10.648, 163.400)
+  ["M9", 12.210, 156.400],
+  ["M9", 12.210, 158.400],
+  ["M9", 12.210, 160.400],
+  ["M9", 12.210, 162.400],
+  ["M9", 12.210, 164.400],
+  ["M9", 12.210, 166.400],
+  ["M9", 12.210, 168.400],
+  ["M9", 12.210, 170.400],
+  ["M9", 5.960, 156.400],
+  ["M9", 5.960, 158.400],
+  ["M9", 5.960, 160.400],
+  ["M9", 5.960, 162.400],
+  ["M9", 5.960, 164.400],
+  ["M9", 5.960, 166.400],
+  ["M9", 5.960, 168.400],
+  ["M9", 5.960, 170.400],
+  # bump at (60.648, 13.400)
+  ["M9", 62.210, 6.400],
+  ["M9", 62.210, 8.400],
+  ["M9", 62.210, 10.400],
+  ["M9", 62.210, 12.400],
+  ["M9", 62.210, 14.400],
+  ["M9", 62.210, 16.400],
+  ["M9", 62.210, 18.400],
+  ["M9", 62.210, 20.400],
+  ["M9", 55.960, 6.400],
+  ["M9", 55.960, 8.400],
+  ["M9", 55.960, 10.400],
+  ["M9", 55.960, 12.400],
+  ["M9", 55.960, 14.400],
+  ["M9", 55.960, 16.400],
+  ["M9", 55.960, 18.400],
+  ["M9", 55.960, 20.400],
+  # bump at (60.648, 113.400)
+  ["M9", 62.210, 106.400],
+  ["M9", 62.210, 108.400],
+  ["M9", 62.210, 110.400],
+  ["M9", 62.210, 112.400],
+  ["M9", 62.210, 114.400],
+  ["M9", 62.210, 116.400],
+  ["M9", 62.210, 118.400],
+  ["M9", 62.210, 120.400],
+  ["M9", 55.960, 106.400],
+  ["M9", 55.960, 108.400],
+  ["M9", 55.960, 110.400],
+  ["M9", 55.960, 112.400],
+  ["M9", 55.960, 114.400],
+  ["M9", 55.960, 116.400],
+  ["M9", 55.960, 118.400],
+  ["M9", 55.960, 120.400],
+  # bump at (60.648, 213.400)
+  ["M9", 62.210, 206.400],
+  ["M9", 62.210, 208.400],
+  ["M9", 62.210, 210.400],
+  ["M9", 62.210, 212.400],
+  ["M9", 62.210, 214.400],
+  ["M9", 62.210, 216.400],
+  ["M9", 62.210, 218.400],
+  ["M9", 62.210, 220.400],
+  ["M9", 55.960, 206.400],
+  ["M9", 55.960, 208.400],
+  ["M9", 55.960, 210.400],
+  ["M9", 55.960, 212.400],
+  ["M9", 55.960, 214.400],
+  ["M9", 55.960, 216.400],
+  ["M9", 55.960, 218.400],
+  ["M9", 55.960, 220.400],
+  # bump at (110.648, 63.400)
+  ["M9", 112.210, 56.400],
+  ["M9", 112.210, 58.400],
+  ["M9", 112.210, 60.400],
+  ["M9", 112.210, 62.400],
+  ["M9", 112.210, 64.400],
+  ["M9", 112.210, 66.400],
+  ["M9", 112.210, 68.400],
+  ["M9", 112.210, 70.400],
+  ["M9", 105.960, 56.400],
+  ["M9", 105.960, 58.400],
+  ["M9", 105.960, 60.400],
+  ["M9", 105.960, 62.400],
+  ["M9", 105.960, 64.400],
+  ["M9", 105.960, 66.400],
+  ["M9", 105.960, 68.400],
+  ["M9", 105.960, 70.400],
+  # bump at (110.648, 163.400)
+  ["M9", 112.210, 156.400],
+  ["M9", 112.210, 158.400],
+  ["M9", 112.210, 160.400],
+  ["M9", 112.210, 162.400],
+  ["M9", 112.210, 164.400],
+  ["M9", 112.210, 166.400],
+  ["M9", 112.210, 168.400],
+  ["M9", 112.210, 170.400],
+  ["M9", 105.960, 156.400],
+  ["M9", 105.960, 158.400],
+  ["M9", 105.960, 160.400],
+  ["M9", 105.960, 162.400],
+  ["M9", 105.960, 164.400],
+  ["M9", 105.960, 166.400],
+  ["M9", 105.960, 168.400],
+  ["M9", 105.960, 170.400],
+  # bump at (160.648, 13.400)
+  ["M9", 162.210, 6.400],
+  ["M9", 162.210, 8.400],
+  ["M9", 162.210, 10.400],
+  ["M9", 162.210, 12.400],
+  ["M9", 162.210, 14.400],
+  ["M9", 162.210, 16.400],
+  ["M9", 162.210, 18.400],
+  ["M9", 162.210, 20.400],
+  ["M9", 155.960, 6.400],
+  ["M9", 155.960, 8.400],
+  ["M9", 155.960, 10.400],
+  ["M9", 155.960, 12.400],
+  ["M9", 155.960, 14.400],
+  ["M9", 155.960, 16.400],
+  ["M9", 155.960, 18.400],
+  ["M9", 155.960, 20.400],
+  # bump at (160.648, 113.400)
+  ["M9", 162.210, 106.400],
+  ["M9", 162.210, 108.400],
+  ["M9", 162.210, 110.400],
+  ["M9", 162.210, 112.400],
+  ["M9", 162.210, 114.400],
+  ["M9", 162.210, 116.400],
+  ["M9", 162.210, 118.400],
+  ["M9", 162.210, 120.400],
+  ["M9", 155.960, 106.400],
+  ["M9", 155.960, 108.400],
+  ["M9", 155.960, 110.400],
+  ["M9", 155.960, 112.400],
+  ["M9", 155.960, 114.400],
+  ["M9", 155.960, 116.400],
+  ["M9", 155.960, 118.400],
+  ["M9", 155.960, 120.400],
+  # bump at (160.648, 213.400)
+  ["M9", 162.210, 206.400],
+  ["M9", 162.210, 208.400],
+  ["M9", 162.210, 210.400],
+  ["M9", 162.210, 212.400],
+  ["M9", 162.210, 214.400],
+  ["M9", 162.210, 216.400],
+  ["M9", 162.210, 218.400],
+  ["M9", 162.210, 220.400],
+  ["M9", 155.960, 206.400],
+  ["M9", 155.960, 208.400],
+  ["M9", 155.960, 210.400],
+  ["M9", 155.960, 212.400],
+  ["M9", 155.960, 214.400],
+  ["M9", 155.960, 216.400],
+  ["M9", 155.960, 218.400],
+  ["M9", 155.960, 220.400],
+  # bump at (210.648, 63.400)
+  ["M9", 212.210, 56.400],
+  ["M9", 212.210, 58.400],
+  ["M9", 212.210, 60.400],
+  ["M9", 212.210, 62.400],
+  ["M9", 212.210, 64.400],
+  ["M9", 212.210, 66.400],
+  ["M9", 212.210, 68.400],
+  ["M9", 212.210, 70.400],
+  ["M9", 205.960, 56.400],
+  ["M9", 205.960, 58.400],
+  ["M9", 205.960, 60.400],
+  ["M9", 205.960, 62.400],
+  ["M9", 205.960, 64.400],
+  ["M9", 205.960, 66.400],
+  ["M9", 205.960, 68.400],
+  ["M9", 205.960, 70.400],
+  # bump at (210.648, 163.400)
+  ["M9", 212.210, 156.400],
+  ["M9", 212.210, 158.400],
+  ["M9", 212.210, 160.400],
+  ["M9", 212.210, 162.400],
+  ["M9", 212.210, 164.400],
+  ["M9", 212.210, 166.400],
+  ["M9", 212.210, 168.400],
+  ["M9", 212.210, 170.400],
+  ["M9", 205.960, 156.400],
+  ["M9", 205.960, 158.400],
+  ["M9", 205.960, 160.400],
+  ["M9", 205.960, 162.400],
+  ["M9", 205.960, 164.400],
+  ["M9", 205.960, 166.400],
+  ["M9", 205.960, 168.400],
+  ["M9", 205.960, 170.400],
+  # bump at (260.648, 13.400)
+  ["M9", 262.210, 6.400],
+  ["M9", 262.210, 8.400],
+  ["M9", 262.210, 10.400],
+  ["M9", 262.210, 12.400],
+  ["M9", 262.210, 14.400],
+  ["M9", 262.210, 16.400],
+  ["M9", 262.210, 18.400],
+  ["M9", 262.210, 20.400],
+  ["M9", 255.960, 6.400],
+  ["M9", 255.960, 8.400],
+  ["M9", 255.960, 10.400],
+  ["M9", 255.960, 12.400],
+  ["M9", 255.960, 14.400],
+  ["M9", 255.960, 16.400],
+  ["M9", 255.960, 18.400],
+  ["M9", 255.960, 20.400],
+  # bump at (260.648, 113.400)
+  ["M9", 262.210, 106.400],
+  ["M9", 262.210, 108.400],
+  ["M9", 262.210, 110.400],
+  ["M9", 262.210, 112.400],
+  ["M9", 262.210, 114.400],
+  ["M9", 262.210, 116.400],
+  ["M9", 262.210, 118.400],
+  ["M9", 262.210, 120.400],
+  ["M9", 255.960, 106.400],
+  ["M9", 255.960, 108.400],
+  ["M9", 255.960, 110.400],
+  ["M9", 255.960, 112.400],
+  ["M9", 255.960, 114.400],
+  ["M9", 255.960, 116.400],
+  ["M9", 255.960, 118.400],
+  ["M9", 255.960, 120.400],
+  # bump at (260.648, 213.400)
+  ["M9", 262.210, 206.400],
+  ["M9", 262.210, 208.400],
+  ["M9", 262.210, 210.400],
+  ["M9", 262.210, 212.400],
+  ["M9", 262.210, 214.400],
+  ["M9", 262.210, 216.400],
+  ["M9", 262.210, 218.400],
+  ["M9", 262.210, 220.400],
+  ["M9", 255.960, 206.400],
+  ["M9", 255.960, 208.400],
+  ["M9", 255.960, 210.400],
+  ["M9", 255.960, 212.400],
+  ["M9", 255.960, 214.400],
+  ["M9", 255.960, 216.400],
+  ["M9", 255.960, 218.400],
+  ["M9", 255.960, 220.400],
 ]
 
 [[macro]]
