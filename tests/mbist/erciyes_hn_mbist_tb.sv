@@ -111,23 +111,20 @@ module erciyes_hn_mbist_tb;
     $display("MBIST FAIL %s at %t", text, $realtime);
   endtask
 
-  // expected status: engines 0 to 3 are the slices (fakeram_256x64 and fakeregfile_64x64), 4 to 7 the
-  // die-to-die buffers (fakeregfile_128x64); the models invert bit 0 of the last word when asked
+  // expected status: engines 0 to 3 are the slices u_slice0 to u_slice3 (four fakeram_256x64 and one
+  // fakeregfile_64x64 each), 4 to 7 the die-to-die buffers; +fault=MACRO makes one model fail its last word, and
+  // +expect_fail=HEX names the fail bits that it must set
   logic [7:0] expect_fail;
   logic [9:0] expect_status;
 
   initial begin
     expect_fail = 8'h00;
-    if ($test$plusargs("fault_fakeram_256x64") || $test$plusargs("fault_fakeregfile_64x64")) begin
-      expect_fail |= 8'h0F;
-    end
-    if ($test$plusargs("fault_fakeregfile_128x64")) begin
-      expect_fail |= 8'hF0;
-    end
+    void'($value$plusargs("expect_fail=%h", expect_fail));
     expect_status = {expect_fail, |expect_fail, 1'b1};
   end
 
   // the controller's own done and fail flops: every fail bit must be final in the cycle before done rises
+  logic       probe_active;
   logic       probe_done;
   logic [7:0] probe_fail;
   logic [7:0] fail_before;
@@ -136,8 +133,9 @@ module erciyes_hn_mbist_tb;
   int         fail_age;
 
   mbist_probe u_probe (
-    .done (probe_done),
-    .fail (probe_fail)
+    .active (probe_active),
+    .done   (probe_done),
+    .fail   (probe_fail)
   );
 
   always @(posedge clk) begin
@@ -159,13 +157,25 @@ module erciyes_hn_mbist_tb;
     fail_age <= probe_fail === fail_before ? fail_age + 1 : 0;
   end
 
+  // test time in clk cycles, from the controller's start to done
+  int start_to_done;
+
+  always @(posedge clk) begin
+    if (probe_active === 1'b1 && probe_done !== 1'b1) begin
+      start_to_done++;
+    end
+  end
+
   // TAP: TMS and TDI change on the falling edge, TDO is taken on the rising edge
+  int tck_count;
+
   task automatic tap_step(input bit tms, input bit tdi, output logic tdo);
     @(negedge jtag_tck);
     jtag_tms <= tms;
     jtag_tdi <= tdi;
     @(posedge jtag_tck);
     tdo = jtag_tdo;
+    tck_count++;
   endtask
 
   task automatic tap_ir(input logic [3:0] code);
@@ -198,12 +208,18 @@ module erciyes_hn_mbist_tb;
     logic [31:0] dout;
     int          polls;
     int          waited;
+    int          idle_tck;
+    int          test_start_tck;
     bit          finished;
     $timeformat(-9, 3, " ns", 0);
     errors = 0;
     done_seen = 1'b0;
     done_rises = 0;
     fail_age = 0;
+    start_to_done = 0;
+    tck_count = 0;
+    idle_tck = 0;
+    void'($value$plusargs("idle_tck=%d", idle_tck));
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     jtag_trst_n = 1'b0;
@@ -240,18 +256,24 @@ module erciyes_hn_mbist_tb;
       fail($sformatf("MBIST_STATUS reads %h before a test", dout[9:0]));
     end
 
-    // start, then poll until done
+    // start, then poll until done; with +idle_tck=N wait N TCK in Run-Test/Idle and read once, as a pattern would
+    test_start_tck = tck_count;
     tap_ir(IR_MBIST_CTRL);
     tap_dr(1, 32'd1, dout);
     tap_ir(IR_MBIST_STATUS);
+    repeat (idle_tck) begin
+      tap_step(1'b0, 1'b0, dout[0]);
+    end
     polls = 0;
     finished = 1'b0;
-    while (!finished && polls < 200) begin
+    while (!finished && polls < (idle_tck > 0 ? 1 : 200)) begin
       tap_dr(10, 32'd0, dout);
       polls++;
       if (dout[0] === 1'b1) begin
         finished = 1'b1;
         $display("MBIST status %03h after %0d polls (expected %03h)", dout[9:0], polls, expect_status);
+        $display("MBIST test time %0d TCK from the MBIST_CTRL instruction to the status read, %0d clk cycles from start to done",
+                 tck_count - test_start_tck, start_to_done);
         if (dout[9:0] !== expect_status) begin
           fail($sformatf("MBIST_STATUS reads %03h when done, expected %03h", dout[9:0], expect_status));
         end
@@ -260,7 +282,7 @@ module erciyes_hn_mbist_tb;
       end
     end
     if (!finished) begin
-      fail("the memory test did not finish");
+      fail($sformatf("the memory test did not finish after %0d TCK", tck_count - test_start_tck));
     end
 
     // the status holds, and the links come up again
@@ -280,6 +302,7 @@ module erciyes_hn_mbist_tb;
       fail($sformatf("done rose %0d times", done_rises));
     end
 
+    $display("MBIST pattern %0d TCK from Run-Test/Idle after reset", tck_count);
     if (errors == 0) begin
       $display("MBIST PASS status %03h", expect_status);
     end else begin
