@@ -1,7 +1,9 @@
 # Netlist checks in Poppy (poppy sim, four states, zero delay).
 #   make scan-sim-hn_slice, scan-sim-erciyes_hn    shift through every chain, against the chains traced in the netlist
 #   make xprop                                     control outputs known after each reset, RTL and netlists
-#   make mbist-netlist                             memory test through the TAP on the whole block, clean and faulty
+#   make mbist-netlist                             memory test through the TAP on the whole block, clean and with a
+#                                                  fault in each of the 24 macros in turn
+#   make mbist-final                               the same on both final netlists, which must exist
 #   make netlist-checks                            all of these, then each on its bad input
 #   make scan-sim-broken, xprop-broken, mbist-broken    a bad input each; they pass only when the check fails
 # SLICE_NETLIST and TOP_NETLIST choose the netlists: the final ones once they exist, else the placed ones.
@@ -131,32 +133,53 @@ xprop-broken: $(SIM_CELLS)
 define mbist_run
 start=$$(date +%s); \
 $(SIM) --top erciyes_hn_mbist_tb $(SIM_GATE) $(SLICE_NETLIST) $(2) $(4)/mbist_probe.sv \
-  tests/mbist/erciyes_hn_mbist_tb.sv $(3) > $(4)/$(1).log 2>&1; code=$$?; \
+  tests/mbist/erciyes_hn_mbist_tb.sv $(3) < /dev/null > $(4)/$(1).log 2>&1; code=$$?; \
 result=$$(grep -h -m1 '^MBIST status' $(4)/$(1).log); \
 if [ $$code -eq 0 ] && grep -q '^MBIST PASS' $(4)/$(1).log; then verdict=pass; else verdict=FAIL; \
   failed=$$((failed + 1)); grep -h -m3 'MBIST FAIL' $(4)/$(1).log | sed 's/^/    /'; fi; \
+runs=$$((runs + 1)); \
 printf '%-28s %-5s %4s s  %s\n' $(1) $$verdict $$(( $$(date +%s) - start )) "$${result:-no status (exit $$code)}"
 endef
 
-mbist_faults := fault_fakeram_256x64 fault_fakeregfile_64x64 fault_fakeregfile_128x64
+# one run with every macro good, one a macro with its fault (tests/mbist/faults.txt names the fail bits that each
+# must set, and no other), and one read after the wait that the interface document gives a tester pattern
+MBIST_FAULTS := tests/mbist/faults.txt
+MBIST_PATTERN_IDLE_TCK := 200
 
-mbist-netlist: $(SIM_CELLS) scripts/mbist_probe.py
+mbist-netlist: $(SIM_CELLS) scripts/mbist_probe.py $(MBIST_FAULTS)
 	@mkdir -p $(CHECKS_DIR)/mbist
-	@$(PYTHON) scripts/mbist_probe.py $(TOP_NETLIST) $(CHECKS_DIR)/mbist/mbist_probe.sv
+	@$(PYTHON) scripts/mbist_probe.py $(TOP_NETLIST) $(SLICE_NETLIST) $(CHECKS_DIR)/mbist/mbist_probe.sv
 	@echo "memory test through the TAP, netlists $(SLICE_NETLIST) $(TOP_NETLIST)"
-	@failed=0; \
+	@failed=0; runs=0; \
 	$(call mbist_run,clean,$(TOP_NETLIST),,$(CHECKS_DIR)/mbist); \
-	$(foreach fault,$(mbist_faults),$(call mbist_run,$(fault),$(TOP_NETLIST),+$(fault),$(CHECKS_DIR)/mbist);) \
-	echo "mbist-netlist: $$failed of 4 runs failed"; [ $$failed -eq 0 ]
+	grep -h '^MBIST test time\|^MBIST pattern' $(CHECKS_DIR)/mbist/clean.log | sed 's/^/    /'; \
+	while read run macro bits; do \
+	  case "$$run" in '#'* | '') continue ;; esac; \
+	  $(call mbist_run,$$run,$(TOP_NETLIST),"+fault=$$macro" +expect_fail=$$bits,$(CHECKS_DIR)/mbist); \
+	done < $(MBIST_FAULTS); \
+	$(call mbist_run,pattern,$(TOP_NETLIST),+idle_tck=$(MBIST_PATTERN_IDLE_TCK),$(CHECKS_DIR)/mbist); \
+	grep -h '^MBIST test time\|^MBIST pattern' $(CHECKS_DIR)/mbist/pattern.log | sed 's/^/    /'; \
+	[ $$runs -eq 26 ] || { echo "mbist-netlist: $$runs runs, expected 26"; failed=$$((failed + 1)); }; \
+	echo "mbist-netlist: $$failed of $$runs runs failed"; [ $$failed -eq 0 ]
+
+# the release run: both final routed netlists, or a failure; FINAL_BUILD may name another checkout's build folder
+FINAL_BUILD ?= build
+.PHONY: mbist-final
+mbist-final:
+	@for netlist in $(FINAL_BUILD)/hn_slice/final/hn_slice.v $(FINAL_BUILD)/erciyes_hn/final/erciyes_hn.v; do \
+	  test -s $$netlist || { echo "mbist-final: no final netlist $$netlist"; exit 1; }; done
+	$(MAKE) --no-print-directory mbist-netlist SLICE_NETLIST=$(FINAL_BUILD)/hn_slice/final/hn_slice.v \
+	  TOP_NETLIST=$(FINAL_BUILD)/erciyes_hn/final/erciyes_hn.v
 
 # bad input: the fail flop of die-to-die engine 4 can never be set
 mbist-broken: $(SIM_CELLS) scripts/mbist_probe.py
 	@mkdir -p $(CHECKS_DIR)/mbist-broken
 	$(PYTHON) scripts/tie_pin.py $(TOP_NETLIST) $(CHECKS_DIR)/mbist-broken/erciyes_hn.v 'u_mbist.fail[4]' D "1'b0"
-	@$(PYTHON) scripts/mbist_probe.py $(CHECKS_DIR)/mbist-broken/erciyes_hn.v $(CHECKS_DIR)/mbist-broken/mbist_probe.sv
-	@failed=0; \
-	$(call mbist_run,fault_fakeregfile_128x64,$(CHECKS_DIR)/mbist-broken/erciyes_hn.v,+fault_fakeregfile_128x64,$(CHECKS_DIR)/mbist-broken); \
+	@$(PYTHON) scripts/mbist_probe.py $(CHECKS_DIR)/mbist-broken/erciyes_hn.v $(SLICE_NETLIST) \
+	  $(CHECKS_DIR)/mbist-broken/mbist_probe.sv
+	@failed=0; runs=0; \
+	$(call mbist_run,d2d-in-lo,$(CHECKS_DIR)/mbist-broken/erciyes_hn.v,+fault=u_d2d_in.u_rf_lo.u_rf +expect_fail=10,$(CHECKS_DIR)/mbist-broken); \
 	[ $$failed -eq 1 ] || { echo "mbist-broken: FAIL the check passed with a stuck fail bit"; exit 1; }
-	@grep -q 'reads 383 when done, expected 3c3' $(CHECKS_DIR)/mbist-broken/fault_fakeregfile_128x64.log || \
+	@grep -q 'reads 001 when done, expected 043' $(CHECKS_DIR)/mbist-broken/d2d-in-lo.log || \
 	  { echo "mbist-broken: FAIL the run failed, but not on the stuck fail bit"; exit 1; }
 	@echo "mbist-broken: the stuck fail bit shows in the status, as it must"
