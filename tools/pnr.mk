@@ -62,8 +62,9 @@ $(eval $(call pnr_stage,erciyes_hn,place,build/erciyes_hn/floorplan/erciyes_hn.o
 place: place-hn_slice views-hn_slice place-erciyes_hn
 
 # clock tree, route, ECO and final stages of each level, each from the stage before it: flow/LEVEL/clock.tcl,
-# route.tcl, eco.tcl and final.tcl, with every file of the flow library and the project's reports in their stamps
-FLOW_LIB_ALL = $(sort $(FLOW_LIB) $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl)) $(wildcard scripts/*.tcl))
+# route.tcl, eco.tcl and final.tcl, with every file of the flow library and the project's reports in their stamps;
+# the hand-off's parasitics.tcl is read by no stage, so it is left out
+FLOW_LIB_ALL = $(sort $(FLOW_LIB) $(filter-out flow/lib/eco.tcl flow/lib/parasitics.tcl,$(wildcard flow/lib/*.tcl)) $(wildcard scripts/*.tcl))
 define pnr_late_stages
 $(call pnr_stage,$(1),cts,build/$(1)/place/$(1).odb,$(FLOW_LIB_ALL) constraints/$(1)_func.sdc)
 $(call pnr_stage,$(1),route,build/$(1)/cts/$(1).odb,$(FLOW_LIB_ALL) constraints/$(1)_func.sdc)
