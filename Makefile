@@ -28,20 +28,31 @@ signoff: all
 	signoff run signoff/erciyes_hn.toml -j $(SIGNOFF_WHOLE_JOBS)
 	$(MAKE) netlist-checks flat-timing targets ir-budget
 
-# views for chip integration: layout, abstract, timing, netlists, parasitics from sign-off, and constraints
+# views for chip integration, from the final layouts: GDS, LEF abstract, Liberty at each corner, the final netlist,
+# SPEF and the SDC of each mode, with a manifest of their corners and the commit; none of them is committed
 HANDOFF := build/handoff
-handoff: all
+handoff: all handoff-check-stage views-hn_slice views-erciyes_hn parasitics-hn_slice parasitics-erciyes_hn
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/hn_slice $(HANDOFF)/erciyes_hn
-	cp build/hn_slice/final/hn_slice.gds build/hn_slice/final/hn_slice.v build/hn_slice/views/hn_slice.lef \
-	  build/hn_slice/views/hn_slice_*.lib constraints/hn_slice_*.sdc $(HANDOFF)/hn_slice/
-	cp build/erciyes_hn/final/erciyes_hn.gds build/erciyes_hn/final/erciyes_hn.v constraints/erciyes_hn_*.sdc \
-	  $(HANDOFF)/erciyes_hn/
 	for level in hn_slice erciyes_hn; do \
-	  test -d build/signoff/$$level/parasitics || { echo "handoff: run make signoff first for the SPEF of $$level"; exit 1; }; \
-	  cp build/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/views/$$level.lef \
+	    constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  for corner in slow fast typical; do \
+	    cp build/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
+	    cp build/$$level/parasitics/$$level.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	  done; \
 	done
-	ls -R $(HANDOFF)
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
+	cat $(HANDOFF)/MANIFEST.txt
+
+# the manifest's own check: a fast view with the slow corner's conditions must stop it
+.PHONY: check-handoff-manifest-rejects
+check-handoff-manifest-rejects:
+	@$(PYTHON) scripts/handoff_manifest.py tests/cases/handoff_bad --output /dev/null > build/handoff_rejects.txt 2>&1; \
+	status=$$?; cat build/handoff_rejects.txt; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c '^ERROR' build/handoff_rejects.txt)" != 1 ] || \
+	  ! grep -q '^ERROR erciyes_hn/erciyes_hn_fast.lib: 0.63 V 100 C' build/handoff_rejects.txt; then \
+	  echo "handoff_manifest.py passed a fast view with slow conditions"; exit 1; fi
 
 # checks that CI runs on every landing, each a target of its own
 # coverage joins from the RTL freeze on

@@ -1,0 +1,2 @@
+MACRO erciyes_hn
+END erciyes_hn

@@ -1,0 +1,2 @@
+module erciyes_hn ();
+endmodule

@@ -1,0 +1,2 @@
+MACRO hn_slice
+END hn_slice

@@ -1,0 +1,2 @@
+module hn_slice ();
+endmodule

@@ -1,0 +1,5 @@
+library (hn_slice_slow) {
+  nom_process : 1.0;
+  nom_temperature : 100.0;
+  nom_voltage : 0.63;
+}
