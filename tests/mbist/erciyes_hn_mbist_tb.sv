@@ -241,10 +241,13 @@ module erciyes_hn_mbist_tb;
       fail("the links did not come up after reset");
     end
 
-    // identification, and the status before any test
-    repeat (4) begin
-      tap_step(1'b0, 1'b0, dout[0]);
+    // five TCK with TMS high reach Test-Logic-Reset from any state, as a pattern without jtag_trst_n would
+    repeat (5) begin
+      tap_step(1'b1, 1'b0, dout[0]);
     end
+    tap_step(1'b0, 1'b0, dout[0]);
+
+    // identification, and the status before any test
     tap_ir(IR_IDCODE);
     tap_dr(32, 32'hFFFF_FFFF, dout);
     if (dout !== IDCODE) begin
@@ -302,7 +305,7 @@ module erciyes_hn_mbist_tb;
       fail($sformatf("done rose %0d times", done_rises));
     end
 
-    $display("MBIST pattern %0d TCK from Run-Test/Idle after reset", tck_count);
+    $display("MBIST pattern %0d TCK from the TAP reset", tck_count);
     if (errors == 0) begin
       $display("MBIST PASS status %03h", expect_status);
     end else begin
