@@ -142,9 +142,12 @@ printf '%-28s %-5s %4s s  %s\n' $(1) $$verdict $$(( $$(date +%s) - start )) "$${
 endef
 
 # one run with every macro good, one a macro with its fault (tests/mbist/faults.txt names the fail bits that each
-# must set, and no other), and one read after the wait that the interface document gives a tester pattern
+# must set, and no other), and single reads after the tester pattern's wait, the least wait and a shorter one
 MBIST_FAULTS := tests/mbist/faults.txt
 MBIST_PATTERN_IDLE_TCK := 200
+# the least wait that sees done, and one that must not (interface document, Memory test)
+MBIST_LEAST_IDLE_TCK := 152
+MBIST_SHORT_IDLE_TCK := 150
 
 mbist-netlist: $(SIM_CELLS) scripts/mbist_probe.py $(MBIST_FAULTS)
 	@mkdir -p $(CHECKS_DIR)/mbist
@@ -159,7 +162,14 @@ mbist-netlist: $(SIM_CELLS) scripts/mbist_probe.py $(MBIST_FAULTS)
 	done < $(MBIST_FAULTS); \
 	$(call mbist_run,pattern,$(TOP_NETLIST),+idle_tck=$(MBIST_PATTERN_IDLE_TCK),$(CHECKS_DIR)/mbist); \
 	grep -h '^MBIST test time\|^MBIST pattern' $(CHECKS_DIR)/mbist/pattern.log | sed 's/^/    /'; \
-	[ $$runs -eq 26 ] || { echo "mbist-netlist: $$runs runs, expected 26"; failed=$$((failed + 1)); }; \
+	$(call mbist_run,pattern-least,$(TOP_NETLIST),+idle_tck=$(MBIST_LEAST_IDLE_TCK),$(CHECKS_DIR)/mbist); \
+	before=$$failed; \
+	$(call mbist_run,pattern-short,$(TOP_NETLIST),+idle_tck=$(MBIST_SHORT_IDLE_TCK),$(CHECKS_DIR)/mbist); \
+	if [ $$failed -eq $$((before + 1)) ] && grep -q 'did not finish' $(CHECKS_DIR)/mbist/pattern-short.log && \
+	  ! grep -q 'before done' $(CHECKS_DIR)/mbist/pattern-short.log; then \
+	  failed=$$before; echo "    pattern-short reads no done after $(MBIST_SHORT_IDLE_TCK) TCK, as it must"; \
+	else failed=$$((before + 1)); echo "    pattern-short: FAIL the status did not stay clear after $(MBIST_SHORT_IDLE_TCK) TCK"; fi; \
+	[ $$runs -eq 28 ] || { echo "mbist-netlist: $$runs runs, expected 28"; failed=$$((failed + 1)); }; \
 	echo "mbist-netlist: $$failed of $$runs runs failed"; [ $$failed -eq 0 ]
 
 # the release run: both final routed netlists, or a failure; FINAL_BUILD may name another checkout's build folder
