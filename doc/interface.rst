@@ -421,7 +421,14 @@ message without a matching entry is dropped and sets ``REMAP_MISS`` (an ``ACQ`` 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b0001.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``jtag_tck`` runs at up to 50 MHz (20 ns).
+``jtag_tms`` and ``jtag_tdi`` are sampled on the rising edge of ``jtag_tck`` and ``jtag_tdo`` changes on the falling
+edge, so a tester changes TMS and TDI after a falling edge and strobes TDO at the next rising edge. ``jtag_tdo`` is
+driven low outside the Shift-IR and Shift-DR states, since the block has no three-state output. ``jtag_trst_n`` low
+puts the controller in Test-Logic-Reset at once, also with ``jtag_tck`` stopped, and after its release the controller
+stays there for two rising edges of ``jtag_tck``. Five cycles with TMS high reach Test-Logic-Reset from any state as
+well.
+Test-Logic-Reset selects ``IDCODE``.
 
 .. list-table::
    :header-rows: 1
@@ -429,26 +436,151 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b
    * - instruction
      - code
      - data register
+     - length
+     - captured
+     - effect of Update-DR
    * - ``IDCODE``
      - 0b0001
-     - 32 bits, 0x0484E001 (version 0, part 0x484E, manufacturer field 0x000 for the integrator to set)
+     - identification
+     - 32
+     - 0x0484E001 (version 0, part 0x484E, manufacturer field 0x000 for the integrator to set)
+     - none
    * - ``MBIST_CTRL``
      - 0b1000
-     - 1 bit; Update-DR with 1 starts a memory test of all 24 macros
+     - memory test start
+     - 1
+     - 0
+     - 1 starts a memory test of all 24 macros; 0 does nothing
    * - ``MBIST_STATUS``
      - 0b1001
-     - 10 bits: bit 0 done, bit 1 fail (any), bits 9:2 fail of engine 0 to 7
+     - memory test status
+     - 10
+     - the status below
+     - none
    * - ``BYPASS``
      - 0b1111 and every other code
-     - 1 bit
+     - bypass
+     - 1
+     - 0
+     - none
 
-Engines 0 to 3 are the slices (five macros each) and engines 4 to 7 the four die-to-die buffer macros. A test closes
-the request ports and takes every link down, runs March C- on every macro, clears the owner tables and opens the
-ports again. ``done`` rises when every engine has finished; each ``fail`` bit is final before ``done`` rises. A
-start while a test runs is ignored. A request already queued in the router when a test starts is delivered after it,
-and a ``drsp`` message issued during a test is lost, so a test is run only with the block idle. The TAP reads the fail
-bits as zero until the synchronized done has risen. ``jtag_tdo`` is driven low outside the Shift-IR and Shift-DR
-states, since the block has no three-state output.
+The instruction register captures 0b0001. Every register shifts least significant bit first: the bit captured in
+position 0 appears on ``jtag_tdo`` during the first shift cycle, and the value on ``jtag_tdi`` in the last shift
+cycle lands in the highest position. Instruction codes are therefore shifted in with bit 0 first.
+
+.. list-table:: ``MBIST_STATUS``
+   :header-rows: 1
+
+   * - bit
+     - name
+     - content
+   * - 0
+     - ``done``
+     - the last test has finished
+   * - 1
+     - ``fail``
+     - OR of bits 9 to 2
+   * - 2 + e
+     - ``fail_e``
+     - engine e found a mismatch in one of its macros
+
+.. list-table:: Memory test engines
+   :header-rows: 1
+
+   * - engine
+     - status bit
+     - macros (instances below ``erciyes_hn``)
+   * - 0 to 3
+     - 2 to 5
+     - slice ``u_slice<e>``: owner banks ``u_own.g_engine[0]`` to ``[3].u_bank.u_ram`` (``fakeram_256x64``) and the
+       chain table ``u_fct.u_rf.u_rf`` (``fakeregfile_64x64``)
+   * - 4
+     - 6
+     - die-to-die ingress buffer, low word, ``u_d2d_in.u_rf_lo.u_rf`` (``fakeregfile_128x64``)
+   * - 5
+     - 7
+     - die-to-die ingress buffer, high word, ``u_d2d_in.u_rf_hi.u_rf``
+   * - 6
+     - 8
+     - die-to-die egress buffer, low word, ``u_d2d_out.u_rf_lo.u_rf``
+   * - 7
+     - 9
+     - die-to-die egress buffer, high word, ``u_d2d_out.u_rf_hi.u_rf``
+
+The status reads all zeros from a reset until the synchronized ``done`` of a test has risen, and then holds until the
+next start. A core reset clears the controller's result, so the status reads zeros again after ``rst_n``.
+``jtag_trst_n`` does not clear it: the TAP takes the controller's held result again three TCK cycles after it leaves
+reset.
+
+Memory test
+~~~~~~~~~~~
+
+A test runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) at speed on ``clk`` on all 24 macros at
+once. Each slice engine drives its four owner banks in lockstep and its chain table with the banks' first 64
+addresses, with a read and a write in separate cycles; the controller drives the four die-to-die buffers, with a
+read and a write in the same cycle. Each engine compares every word read with the value expected and keeps one fail
+bit. At the start the block closes its request ports and takes every link down, and after ``done`` the slices
+clear their owner tables again (256 cycles), after which the ports and links come up. A start while a test runs is
+ignored. A request already queued in the router when a test starts is delivered after it, and a ``drsp`` message
+issued during a test is lost, so a test is run only with the block idle.
+
+Before the first instruction, ``clk`` runs at 1.25 ns, ``rst_n`` has been released and the owner tables are clear
+(``STATUS.READY``, or the links up). The sequence below is the tester pattern, each step from Run-Test/Idle back to
+Run-Test/Idle. TMS and TDI are listed in the order of the TCK cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - TCK
+     - TMS
+     - TDI
+     - TDO, in the shift cycles
+   * - TAP reset
+     - 6
+     - 1 1 1 1 1 0
+     - 0
+     -
+   * - instruction ``MBIST_CTRL``
+     - 10
+     - 1 1 0 0, 0 0 0 1, 1 0
+     - 0 0 0 0, 0 0 0 1, 0 0
+     - 1 0 0 0
+   * - start
+     - 6
+     - 1 0 0, 1, 1 0
+     - 0 0 0, 1, 0 0
+     - 0
+   * - instruction ``MBIST_STATUS``
+     - 10
+     - 1 1 0 0, 0 0 0 1, 1 0
+     - 0 0 0 0, 1 0 0 1, 0 0
+     - 1 0 0 0
+   * - wait in Run-Test/Idle
+     - 200
+     - 0
+     - 0
+     -
+   * - read the status
+     - 15
+     - 1 0 0, 0 0 0 0 0 0 0 0 0 1, 1 0
+     - 0
+     - bits 0 to 9 of ``MBIST_STATUS``
+
+The test starts at the Update-DR of the start step. A pass reads 1 followed by nine zeros (0x001). A fault in engine
+e reads 1, 1, and a 1 in shift cycle 3 + e, for example 0x023 for a fault in ``u_slice3`` and 0x043 for one in
+``u_d2d_in.u_rf_lo.u_rf``. Instead of the wait, the read step can be repeated until bit 0 is 1; each read takes 15
+TCK and returns all zeros before ``done``.
+
+The slice engines set the test time: 256 writes, four elements of 256 reads and 256 writes, and 256 reads, 2,560
+cycles, and seven cycles of handshake make 2,567 ``clk`` cycles from the controller's start to ``done``. The
+die-to-die buffers take 768 cycles within them. ``done`` reaches the TAP three TCK cycles after it rises. The
+Capture-DR of the status read must therefore come at least 2,570 ``clk`` cycles and four TCK cycles after the
+Update-DR of the start, which is 165 TCK at the 1.25 ns and 20 ns clocks. Between the two stand 13 TCK of the steps
+themselves, so a wait of 152 TCK is the least that sees ``done``; ``make mbist-netlist`` reads the status after waits
+of 152 and 150 TCK and holds the first to ``done`` and the second to all zeros. The pattern waits 200, which leaves
+48 TCK (0.96 us) for the phase of the clocks and lets ``clk`` run at up to 1.62 ns. The whole pattern takes 247 TCK
+(4.94 us), and 241 from the first instruction to the end of the read.
 
 Scan
 ----
