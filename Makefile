@@ -31,7 +31,7 @@ signoff: all
 # views for chip integration, from the final layouts: GDS, LEF abstract, Liberty at each corner, the final netlist,
 # SPEF and the SDC of each mode, with a manifest of their corners and the commit; none of them is committed
 HANDOFF := build/handoff
-handoff: all handoff-check-stage views-hn_slice views-erciyes_hn parasitics-hn_slice parasitics-erciyes_hn
+handoff: handoff-check-stage all views-hn_slice views-erciyes_hn parasitics-hn_slice parasitics-erciyes_hn
 	rm -rf $(HANDOFF)
 	for level in hn_slice erciyes_hn; do \
 	  mkdir -p $(HANDOFF)/$$level; \
