@@ -33,8 +33,9 @@ proc kit_libs {corner} {
   set tag $::corner_tag($corner)
   set libs {}
   foreach vt $::vts {
+    # The kit holds two fast RVT SIMPLE libraries; the platform's own lists take the older one, and so does this.
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      lappend libs {*}[glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]
+      lappend libs [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]] 0]
     }
   }
   foreach macro $::macros {
