@@ -363,24 +363,28 @@ Floorplan
      - 3,043 um2
      - four 16.72 x 42.00 um owner banks and one 8.36 x 28.00 um chain table
    * - slice outline
-     - 104.976 x 103.680 um
-     - 53% standard-cell utilization of the rows left beside the macros and their halos, from the synthesized
-       netlist at ``TRK_DEPTH`` 26 (52.9%, run record Trial placement of both levels)
+     - 107.568 x 108.000 um (11,617 um2)
+     - the netlist with its scan flops (4,021 um2 of standard cells at ``TRK_DEPTH`` 26) fills 53% of the rows left
+       beside the macros and their 2 um halos, taps aside: 52.6% of 7,639 um2 (run record Outline at 53%)
    * - spine
-     - about 56 um
+     - 56.16 um
      - the router, merge, buffers (four 8.36 x 33.60 um macros) and the top's registers
    * - top outline
-     - 266.112 x 218.160 um
-     - two slices and a 56.16 um spine across, two slices and a 10.8 um channel up; 1.22 to 1
+     - 271.296 x 226.800 um (61,530 um2)
+     - two slices and the spine across, two slices and a 10.8 um channel up; 1.20 to 1
    * - north-south channel
      - 10.8 um
      - the requirement's 12 um at most; no signal bus runs in it
 
-The scan swap adds about seven points of utilization, because scan flops are larger than the flops that synthesis
-maps, and the clock tree, hold buffers and repair add more: the routed slice uses 67.1% of its rows (run record Whole
-sign-off of the slice). These outlines are the ones to fix as limits.
+The floorplan stage derives the slice's outline itself. It swaps in the scan flops, then tries outlines on the macro
+grid (0.432 um across, 2.16 um up) that are within one grid step of square, places the macros in each, cuts the
+rows around their halos, and takes the squarest outline whose rows the cells fill to 53% within half a point. The
+top's outline follows from the slice's abstract, and the bump array, the M8 and M9 strap offsets, the pin spans and
+the macro places are computed from the outline in the same way. Placement then adds port buffers, ties and repair,
+and the clock tree and hold repair add more, so the placed slice fills 55.1% of its rows and the routed one 59.5%
+(run record Outline at 53%).
 
-The four 42 um banks cannot stand in a row along a 104 um edge with their pins on that edge, so they stand in two stacked
+The four 42 um banks cannot stand in a row along a 108 um edge with their pins on that edge, so they stand in two stacked
 pairs on the side away from the pins. The two banks of a pair face each other across a channel that holds the bank
 multiplexers and the way compare. The chain table sits beside the collapse unit, and the input and output registers
 along the pin edge.
