@@ -21,12 +21,24 @@ endef
 .PHONY: all test model signoff handoff
 all: final-hn_slice views-hn_slice final-erciyes_hn gds-erciyes_hn
 
-# whole sign-off of each level, one at a time, then the project's own checks of what sign-off doesn't judge
+# whole sign-off of each level, one at a time, then the project's own checks of what sign-off doesn't judge;
+# every step runs whatever an earlier one gave, and the list of failed steps ends the run
 SIGNOFF_WHOLE_JOBS ?= 4
+SIGNOFF_STEPS := "signoff run signoff/hn_slice.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "signoff run signoff/erciyes_hn.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "$(MAKE) --no-print-directory netlist-checks" "$(MAKE) --no-print-directory mbist-final" \
+  "$(MAKE) --no-print-directory flat-timing" "$(MAKE) --no-print-directory targets" \
+  "$(MAKE) --no-print-directory ir-budget" "$(MAKE) --no-print-directory check-floorplan-hn_slice" \
+  "$(MAKE) --no-print-directory check-floorplan-erciyes_hn"
 signoff: all
-	signoff run signoff/hn_slice.toml -j $(SIGNOFF_WHOLE_JOBS)
-	signoff run signoff/erciyes_hn.toml -j $(SIGNOFF_WHOLE_JOBS)
-	$(MAKE) netlist-checks flat-timing targets ir-budget
+	@failed=""; start=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $$step || failed="$$failed; $$step"; \
+	done; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes, commit $$(git rev-parse --short HEAD)"; \
+	[ -z "$$failed" ] || { echo "make signoff: failed$$failed"; exit 1; }; \
+	echo "make signoff: every step passed"
 
 # views for chip integration, from the final layouts: GDS, LEF abstract, Liberty at each corner, the final netlist,
 # SPEF and the SDC of each mode, with a manifest of their corners and the commit; none of them is committed
