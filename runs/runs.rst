@@ -151,3 +151,21 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      -
      -
      -
+   * - Outline at 53%
+     - slice
+     - routed
+     - 0 (+31.7)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0 router violations
+     - 4,548.7
+   * - Outline at 53%
+     - top
+     - routed
+     - 0 (+100.8)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 router violations
+     - 6,432.0
