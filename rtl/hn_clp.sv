@@ -275,6 +275,26 @@ module hn_clp
   assign table_waddr = tail[append_idx];
   assign table_wdata = {39'd0, append_txn, append_agent, append_fid};
 
+`ifndef SYNTHESIS
+  // checks start after this unit's own reset, since a random or all-ones start means nothing before it
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // an append names a tracker entry, so the tail read stays inside the DEPTH rows
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && append_en) begin
+      assert (int'(append_idx) < DEPTH);
+    end
+  end
+`endif
+
   // allocation order
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin

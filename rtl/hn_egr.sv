@@ -94,6 +94,8 @@ module hn_egr
   end
 
   // free slots for the messages left over
+  logic             free_any;
+  logic             free_more;
   logic [SW-1:0]    free_low;
   logic [SW-1:0]    free_high;
   logic [SW-1:0]    put0_slot;
@@ -106,7 +108,7 @@ module hn_egr
     .HIGHEST (1'b0)
   ) u_free_low (
     .bits  (~valid),
-    .found (),
+    .found (free_any),
     .index (free_low)
   );
 
@@ -115,7 +117,7 @@ module hn_egr
     .HIGHEST (1'b1)
   ) u_free_high (
     .bits  (~valid),
-    .found (),
+    .found (free_more),
     .index (free_high)
   );
 
@@ -157,6 +159,27 @@ module hn_egr
     assign msg[i]     = msg_q;
     assign channel[i] = channel_q;
   end
+
+`ifndef SYNTHESIS
+  // checks start after this unit's own reset, since a random or all-ones start means nothing before it
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the ready rule of the slice keeps room for every message in flight
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(new0_put || new1_put) || free_any);
+      assert (!(new0_put && new1_put) || (free_more && free_low != free_high));
+    end
+  end
+`endif
 
   // a written slot is younger than every other; the second message is younger than the first
   always_ff @(posedge clk) begin

@@ -60,4 +60,24 @@ module hn_queue #(
   assign valid = count != '0;
   assign head  = entry[rd_ptr];
 
+`ifndef SYNTHESIS
+  // checks start after this unit's own reset, since a random or all-ones start means nothing before it
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the head read stays inside the entries
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (int'(rd_ptr) < DEPTH);
+    end
+  end
+`endif
+
 endmodule
