@@ -6,6 +6,7 @@
 #   make mbist-final                               the same on both final netlists, which must exist
 #   make netlist-checks                            all of these, then each on its bad input
 #   make scan-sim-broken, xprop-broken, mbist-broken    a bad input each; they pass only when the check fails
+#   make assert-rejects                            the RTL assertions on directed bad inputs (tests/cases/asserts)
 # SLICE_NETLIST and TOP_NETLIST choose the netlists: the final ones once they exist, else the placed ones.
 
 SIM_THREADS ?= 4
@@ -193,3 +194,68 @@ mbist-broken: $(SIM_CELLS) scripts/mbist_probe.py
 	@grep -q 'reads 001 when done, expected 043' $(CHECKS_DIR)/mbist-broken/d2d-in-lo.log || \
 	  { echo "mbist-broken: FAIL the run failed, but not on the stuck fail bit"; exit 1; }
 	@echo "mbist-broken: the stuck fail bit shows in the status, as it must"
+
+# RTL assertions on directed inputs, each unit from an all-ones start (poppy's two-state part).
+# A before_reset case gives the unit a bad input ahead of its reset and must pass; every other case gives one bad
+# input after reset and must fail exactly one assertion, the one whose text is named below. A copy of each unit
+# whose checks are armed from the start must then fail its before_reset case before the reset is released.
+ASSERT_DIR := $(CHECKS_DIR)/asserts
+ASSERT_UNITS := hn_egr hn_merge hn_queue hn_clp
+ASSERT_CASES := hn_egr:before_reset hn_egr:free_one hn_egr:free_two hn_merge:before_reset hn_merge:no_permit \
+  hn_merge:no_room hn_queue:before_reset hn_queue:head_index hn_clp:before_reset hn_clp:tail_index
+
+assert_files_hn_egr := rtl/hn_pkg.sv rtl/hn_clkgate.sv rtl/hn_first.sv
+assert_files_hn_merge := rtl/hn_pkg.sv rtl/hn_clkgate.sv rtl/hn_queue.sv
+assert_files_hn_queue := rtl/hn_clkgate.sv
+assert_files_hn_clp := rtl/hn_pkg.sv rtl/hn_first.sv
+assert_start_hn_merge := hn_merge hn_queue
+
+assert_text_free_one := || free_any);
+assert_text_free_two := || (free_more && free_low != free_high));
+assert_text_no_permit := || permit_last);
+assert_text_no_room := || count != 2
+assert_text_tail_index := (append_idx) < DEPTH);
+assert_text_head_index := (rd_ptr) < DEPTH);
+
+# $(1) unit, $(2) case, $(3) the unit's source, $(4) log; sets code, fired, place, first and released
+define assert_sim
+$(SIM) --top $(1)_assert_tb --two-state=1 $(foreach module,$(or $(assert_start_$(1)),$(1)),--two-state-module $(module)) \
+  $(SIM_CLOCK_GATE) $(assert_files_$(1)) $(3) tests/cases/asserts/$(1)_assert_tb.sv +case=$(2) > $(4) 2>&1; code=$$?; \
+fired=$$(grep -c '\[ProcAssertFail\]' $(4)); \
+place=$$(grep -o -m1 '[^ ]*\.sv:[0-9]*: \[ProcAssertFail\]' $(4) | cut -d: -f1,2); \
+first=$$(grep -A1 -m1 '\[ProcAssertFail\]' $(4) | grep -o 'Time: [0-9]*' | cut -d' ' -f2); \
+released=$$(grep -o -m1 'reset released at [0-9]*' $(4) | cut -d' ' -f4)
+endef
+
+# $(1) unit, $(2) case
+define assert_case
+$(call assert_sim,$(1),$(2),rtl/$(1).sv,$(ASSERT_DIR)/$(1)-$(2).log); \
+if [ $(2) = before_reset ]; then expected=none; \
+else expected=rtl/$(1).sv:$$(grep -n -F '$(assert_text_$(2))' rtl/$(1).sv | cut -d: -f1); fi; \
+if [ $(2) = before_reset ] && [ $$code -eq 0 ] && [ $$fired -eq 0 ]; then verdict=pass; \
+elif [ $(2) != before_reset ] && [ $$code -eq 1 ] && [ $$fired -eq 1 ] && [ "$$place" = "$$expected" ]; then verdict=pass; \
+else verdict=FAIL; failed=$$((failed + 1)); fi; \
+grep -q '^CASE $(2) END' $(ASSERT_DIR)/$(1)-$(2).log || { verdict=FAIL; failed=$$((failed + 1)); }; \
+printf '%-24s %-5s exit %s, %s fired, at %s, expected %s\n' $(1):$(2) $$verdict $$code $$fired "$${place:-none}" $$expected
+endef
+
+# $(1) unit: its checks armed from the start
+define assert_armed
+sed "s/initial reset_seen = 1'b0;/initial reset_seen = 1'b1;/" rtl/$(1).sv > $(ASSERT_DIR)/armed/$(1).sv; \
+if [ "$$(diff rtl/$(1).sv $(ASSERT_DIR)/armed/$(1).sv | grep -c '^<')" != 1 ]; then \
+  echo "$(1): the edit did not change exactly one line"; failed=$$((failed + 1)); else \
+$(call assert_sim,$(1),before_reset,$(ASSERT_DIR)/armed/$(1).sv,$(ASSERT_DIR)/armed/$(1).log); \
+if [ $$code -ne 0 ] && [ $$fired -ge 1 ] && [ -n "$$first" ] && [ -n "$$released" ] && [ $$first -lt $$released ]; then \
+  verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+printf '%-24s %-5s armed from the start: exit %s, %s fired, first at %s, reset released at %s\n' \
+  $(1):before_reset $$verdict $$code $$fired "$${first:-none}" "$${released:-none}"; fi
+endef
+
+.PHONY: assert-rejects
+assert-rejects:
+	@mkdir -p $(ASSERT_DIR)/armed
+	@failed=0; \
+	$(foreach item,$(ASSERT_CASES),$(call assert_case,$(word 1,$(subst :, ,$(item))),$(word 2,$(subst :, ,$(item))));) \
+	$(foreach unit,$(ASSERT_UNITS),$(call assert_armed,$(unit));) \
+	echo "assert-rejects: $$failed of $(words $(ASSERT_CASES) $(ASSERT_UNITS)) cases failed (logs in $(ASSERT_DIR))"; \
+	[ $$failed -eq 0 ]

@@ -27,7 +27,8 @@ hn_slice_macros := fakeram_256x64 fakeregfile_64x64
 hn_slice_boxes :=
 hn_slice_clocks := clk
 # tail[append_idx] in the chain pool reads past the end of its 26 entries, so the reference holds an x at the
-# chain table's write address; the RTL leaves that value open, and golden_x: free can never be met there
+# chain table's write address; the RTL leaves that value open, and golden_x: free can never be met there.
+# An assertion in the chain pool holds the index inside the entries on every append (make assert-rejects).
 hn_slice_golden_x := dont_care
 hn_slice_broken_register := sts_ack_drop
 
@@ -36,7 +37,8 @@ erciyes_hn_json := design.json
 erciyes_hn_macros := fakeregfile_128x64
 erciyes_hn_boxes := hn_slice
 erciyes_hn_clocks := clk reg_clk jtag_tck
-# the merge buffers hold three entries, and their head read can pass the end likewise
+# the merge buffers hold three entries, and their head read can pass the end likewise; an assertion in the queue
+# holds the read pointer inside the entries
 erciyes_hn_golden_x := dont_care
 erciyes_hn_broken_register := u_d2d_in.rd_ptr
 
