@@ -32,19 +32,6 @@ module hn_merge
   // entry waits for its grant while two permits are in flight, which needs three entries (two give 2 in 3 cycles).
   localparam int DEPTH = 3;
 
-`ifndef SYNTHESIS
-  // checks start after this unit's own reset, since a random or all-ones start means nothing before it
-  logic reset_seen;
-
-  initial reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   for (genvar s = 0; s < 4; s++) begin : g_slice
     assign in_channel[s] = msg_channel(msg_t'(fwd_data[s]));
 
@@ -88,6 +75,17 @@ module hn_merge
       assign fwd_ready[s][c] = permit;
 
 `ifndef SYNTHESIS
+      // checks start after this unit's own reset, since a random or all-ones start means nothing before it
+      logic reset_seen;
+
+      initial reset_seen = 1'b0;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          reset_seen <= 1'b1;
+        end
+      end
+
       // every arrival was permitted and finds room
       always_ff @(posedge clk) begin
         if (rst_n && reset_seen) begin
