@@ -21,3 +21,6 @@ checks at the ports (no message for a channel that was not ready the cycle befor
 the RTL freeze, for the reason above. The slice synthesized from the changed RTL is byte for byte the netlist that was
 placed, routed and signed off, so no layout changed. The whole sign-off of both levels was not repeated on this RTL
 before landing; the top's ``levels`` check needs the slice's run on the same RTL, so both runs come next.
+
+The two assertions have since been restored, armed only after the slice's own reset has been asserted and released,
+and the top's gate simulation passes all 24 runs with them in (run record RTL assertions armed after reset).

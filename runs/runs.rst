@@ -169,3 +169,12 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - 0
      - 0 router violations
      - 6,432.0
+   * - RTL assertions armed after reset
+     - slice and top RTL
+     - resynthesis, netlists unchanged; top gate simulation 24 of 24
+     -
+     -
+     -
+     -
+     -
+     -

@@ -11,10 +11,11 @@ built in ASAP7 for 800 MHz with 24 SRAM macros.
 
 The design is **not signed off**. The slice partition passed its whole sign-off (SIGNOFF PASS, `runs/signoff_hn_slice.rst`).
 The top level is routed, and its whole sign-off passed timing, crossings, equivalence, LVS, power and IR drop but
-failed gate simulation, where an assertion in the slice's RTL fired before reset; that assertion has since been
-removed without changing the netlist, and both whole runs are still to be repeated on the new RTL
-(`runs/signoff_erciyes_hn.rst`). Every open item is listed in `signoff/pending`. The RTL is frozen at commit 70aeb7f,
-with one change after it, recorded in `runs/gatesim_egress_assertion.rst`.
+failed gate simulation, where an assertion in the slice's RTL fired before reset (`runs/signoff_erciyes_hn.rst`).
+The RTL's assertions are now armed only after their unit's own reset, without changing either netlist, and the top's
+gate simulation passes all 24 runs with them in; both whole runs are still to be repeated on the new RTL. Every open
+item is listed in `signoff/pending`. The RTL is frozen at commit 70aeb7f, with the changes after it recorded in
+`runs/gatesim_egress_assertion.rst` and `runs/rtl_assertions_armed.rst`.
 
 ## Targets and measured results
 
