@@ -3,7 +3,7 @@ source flow/lib/stage.tcl
 load_setup erciyes_hn
 
 set stage $::env(FLOW_STAGE)
-set out_dir [stage_dir $stage]/ir
+set out_dir [expr {[info exists ::env(IR_OUT)] ? $::env(IR_OUT) : "[stage_dir $stage]/ir"}]
 file mkdir $out_dir
 read_kit_lefs
 read_def [stage_dir $stage]/$design.def
@@ -36,7 +36,8 @@ foreach layer [array names sheet] {
 
 # Vectorless estimate of the top's cells at the storm's rate. Each slice draws the grid plan's figure, and each
 # die-to-die buffer its Liberty power and the specification's figure on top, as sign-off counts them. IR_SCALE
-# takes the whole load to 1.25 times peak.
+# takes the whole load to 1.25 times peak, and IR_SLICE_LOADS (instance and mW pairs) sets slices one by one,
+# for the one-slice storm.
 set activity [expr {[info exists ::env(IR_ACTIVITY)] ? $::env(IR_ACTIVITY) : 0.2}]
 set slice_mw [expr {[info exists ::env(IR_SLICE_MW)] ? $::env(IR_SLICE_MW) : $ir_slice_mw}]
 set scale [expr {[info exists ::env(IR_SCALE)] ? $::env(IR_SCALE) : 1.0}]
@@ -50,6 +51,9 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "hn_slice"} {
     set watts [expr {$slice_mw * 1e-3}]
+    if {[info exists ::env(IR_SLICE_LOADS)] && [dict exists $::env(IR_SLICE_LOADS) [$inst getName]]} {
+      set watts [expr {[dict get $::env(IR_SLICE_LOADS) [$inst getName]] * 1e-3}]
+    }
     set group slices
   } else {
     set sta_inst [sta::find_instance [$inst getName]]
