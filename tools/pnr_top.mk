@@ -24,6 +24,21 @@ build/erciyes_hn/$(IR_STAGE)/ir/summary.txt: build/erciyes_hn/$(IR_STAGE)/erciye
 ir-erciyes_hn: build/erciyes_hn/$(IR_STAGE)/ir/summary.txt
 	cat $<
 
+# one-slice storm: each slice in turn at the grid plan's peak, the other three at their clock and leakage
+IR_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+IR_IDLE_SLICE_MW ?= 3.0
+IR_ONESTORM := $(foreach slice,$(IR_SLICES),build/erciyes_hn/$(IR_STAGE)/ir_onestorm/$(slice)/summary.txt)
+build/erciyes_hn/$(IR_STAGE)/ir_onestorm/%/summary.txt: build/erciyes_hn/$(IR_STAGE)/erciyes_hn.odb \
+  flow/erciyes_hn/ir.tcl flow/erciyes_hn/bumps.tcl flow/erciyes_hn/setup.tcl
+	@mkdir -p $(@D)
+	FLOW_STAGE=$(IR_STAGE) IR_OUT=$(@D) \
+	  IR_SLICE_LOADS="$(foreach slice,$(IR_SLICES),$(slice) $(if $(filter $*,$(slice)),$$(sed -n 's/^set ir_slice_mw //p' flow/erciyes_hn/setup.tcl),$(IR_IDLE_SLICE_MW)))" \
+	  openroad -threads 1 -no_splash -exit flow/erciyes_hn/ir.tcl > $(@D)/ir.log 2>&1 || { rm -f $@; exit 1; }
+
+.PHONY: ir-onestorm-erciyes_hn
+ir-onestorm-erciyes_hn: $(IR_ONESTORM)
+	@for slice in $(IR_SLICES); do echo "== $$slice at peak"; grep -v '^load' build/erciyes_hn/$(IR_STAGE)/ir_onestorm/$$slice/summary.txt; done
+
 # both levels' sign-off ir results, from their whole runs
 ir-budget:
 	$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn --slice build/signoff/hn_slice
