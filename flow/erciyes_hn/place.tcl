@@ -15,6 +15,20 @@ scan_stitch -chains {16 clk 17 clk 18 reg_clk 19 clk}
 # port buffers, electrical repair, then setup at ideal clocks
 # scan_en is held by case analysis, and its nets are repaired all the same, since sign-off judges their slew.
 buffer_ports
+
+# Timing repair rebuilt the logic behind two top inputs and wired the ports to gates, past their buffers, so the
+# nets between ports and port buffers are kept as they are. Clock ports stay free for the tree.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+foreach port [get_ports *] {
+  if {[get_full_name $port] ni $clock_sources} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 0

@@ -14,6 +14,20 @@ scan_stitch -chains {0 clk 1 clk 2 clk 3 clk}
 
 # port buffers, electrical repair, then setup at ideal clocks
 buffer_ports
+
+# Timing repair rebuilt the logic behind two top inputs and wired the ports to gates, past their buffers, so the
+# nets between ports and port buffers are kept as they are. Clock ports stay free for the tree.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+foreach port [get_ports *] {
+  if {[get_full_name $port] ni $clock_sources} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0

@@ -1,5 +1,7 @@
 # called from a level's eco.tcl on its routed database, with every corner loaded and parasitics extracted:
 #   eco_misses CORNERS SETUP_MARGIN HOLD_MARGIN   what the layout still misses: figures, and a list of classes
+#   eco_markers FILE                              the markers of a router report
+#   eco_clear_markers BOXES REACH                 unroutes the nets around markers
 #   eco_repair CLASSES SETUP_MARGIN HOLD_MARGIN ?CASE_PORTS?
 #                                                 repairs those classes in place, routes the touched nets again;
 #                                                 case analysis on CASE_PORTS is lifted for the electrical repair
@@ -97,4 +99,45 @@ proc eco_repair {classes setup_margin hold_margin {case_ports {}}} {
   }
   puts "eco: $changed cells added, resized or moved, [dict size $touched] nets routed again"
   return $changed
+}
+
+# markers of a router report as boxes in microns
+proc eco_markers {file} {
+  set boxes {}
+  if {![file exists $file]} {
+    error "eco_markers: no router report $file"
+  }
+  set in [open $file]
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} [read $in]] {
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  close $in
+  return $boxes
+}
+
+# Every signal net with a pin within reach of a marker loses its wires, so that the router lays out the whole
+# neighbourhood again; rerouting the marked nets alone gave the same markers.
+proc eco_clear_markers {boxes reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $reach && $x < $x1 + $reach && $y > $y0 - $reach && $y < $y1 + $reach} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: [llength $boxes] router markers, [dict size $nets] nets around them routed again"
 }
