@@ -26,6 +26,9 @@ all: final-hn_slice views-hn_slice final-erciyes_hn gds-erciyes_hn
 SIGNOFF_WHOLE_JOBS ?= 4
 SIGNOFF_STEPS := "signoff run signoff/hn_slice.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
   "signoff run signoff/erciyes_hn.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "signoff run signoff/erciyes_hn.toml --only power,ir -D workload=test=onestorm -j $(SIGNOFF_WHOLE_JOBS) \
+  --out build/signoff/erciyes_hn-onestorm" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn-onestorm" \
   "$(MAKE) --no-print-directory netlist-checks" "$(MAKE) --no-print-directory mbist-final" \
   "$(MAKE) --no-print-directory flat-timing" "$(MAKE) --no-print-directory targets" \
   "$(MAKE) --no-print-directory ir-budget" "$(MAKE) --no-print-directory check-floorplan-hn_slice" \

@@ -2,12 +2,18 @@ include = "signoff/erciyes_hn.limits.toml"
 design = "design.json"
 patience = 2
 
+# The drop is signed off with the worse of the even storm and the one-slice storm; make signoff runs the other
+# with -D workload=test=onestorm (doc/grid.rst).
+[vars]
+workload = "test=storm"
+
 [files]
 synth = "build/erciyes_hn/synth/erciyes_hn.v"
 def = "build/erciyes_hn/final/erciyes_hn.def"
 gds = "build/erciyes_hn/final/erciyes_hn.gds"
 
 [power]
+workload = "$workload"
 # Bumps of the package's 50 um array, six columns from x = 10.648 um and five rows from y = 13.4 um, VDD where
 # column and row add up to an even number. Each 16 um pad lands on two M9 straps of its rail, given as points
 # 2 um apart along them (doc/grid.rst). The list is written by flow/erciyes_hn/ir.tcl from the layout
