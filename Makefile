@@ -72,28 +72,46 @@ check-handoff-manifest-rejects:
 # checks that CI runs on every landing, each a target of its own
 # coverage joins from the RTL freeze on
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
-SIGNOFF_JOBS ?= 8
-CI_CHECKS := ci-function-hn_slice ci-function-erciyes_hn ci-place-hn_slice ci-equivalence-hn_slice \
+CI_CHECKS := ci-function-erciyes_hn ci-function-hn_slice ci-place-hn_slice ci-equivalence-hn_slice \
   ci-early-hn_slice ci-early-erciyes_hn ci-floorplan-hn_slice ci-floorplan-rejects
 
+# two checks at a time on 15 cores: the top's function check, the longest, takes 11 from the start, and the others
+# take 4 each, one after another beside it
+CI_JOBS := 2
+CI_TOP_CORES := 11
+CI_CORES := 4
+
+test: export SYNTH_THREADS := $(CI_CORES)
+test: export PNR_THREADS := $(CI_CORES)
 test:
-	scripts/run_checks.sh $(CI_CHECKS)
+	@rm -rf build/ci/results
+	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix run-,$(CI_CHECKS)); \
+	  echo "checks ended after $$(( $$(date +%s) - start )) s"
+	@scripts/run_checks.sh --summary $(CI_CHECKS)
+
+# each check runs in a make of its own; those on the placed slice start once it is placed, and not if that fails
+.PHONY: $(addprefix run-,$(CI_CHECKS))
+$(addprefix run-,$(CI_CHECKS)): run-%:
+	@scripts/run_checks.sh --one $*
+
+$(addprefix run-,ci-equivalence-hn_slice ci-early-hn_slice ci-floorplan-hn_slice ci-floorplan-rejects): \
+  | run-ci-place-hn_slice
 
 .PHONY: $(CI_CHECKS)
 ci-function-hn_slice:
-	signoff run signoff/hn_slice.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/ci/function-hn_slice
+	signoff run signoff/hn_slice.toml --only $(SIGNOFF_FUNCTION) -j $(CI_CORES) --out build/ci/function-hn_slice
 
 ci-function-erciyes_hn:
-	signoff run signoff/erciyes_hn.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out build/ci/function-erciyes_hn
+	signoff run signoff/erciyes_hn.toml --only $(SIGNOFF_FUNCTION) -j $(CI_TOP_CORES) --out build/ci/function-erciyes_hn
 
 ci-place-hn_slice: place-hn_slice
 
-
 ci-early-hn_slice: place-hn_slice
-	signoff run signoff/hn_slice.toml --early build/hn_slice/place/hn_slice.def --out build/ci/early-hn_slice
+	signoff run signoff/hn_slice.toml --early build/hn_slice/place/hn_slice.def -j $(CI_CORES) --out build/ci/early-hn_slice
 
 ci-early-erciyes_hn: synth-erciyes_hn
-	signoff run signoff/erciyes_hn.toml --early build/erciyes_hn/synth/erciyes_hn.v --out build/ci/early-erciyes_hn
+	signoff run signoff/erciyes_hn.toml --early build/erciyes_hn/synth/erciyes_hn.v -j $(CI_CORES) \
+	  --out build/ci/early-erciyes_hn
 
 ci-floorplan-hn_slice: check-floorplan-hn_slice
 

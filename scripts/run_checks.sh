@@ -1,53 +1,103 @@
 #!/usr/bin/env bash
-# runs each named make target, keeps its log, and prints one summary line;
+# runs make targets as checks, each with its own log in build/ci/logs
+#   run_checks.sh NAME...            one after another, then the summary
+#   run_checks.sh --one NAME         one check, as make starts it beside others: a line as it ends, and a failure
+#                                    unless it passed, so that the checks waiting on it are not started
+#   run_checks.sh --summary NAME...  the log's end of each failure and listed miss, then one line of totals
 # a check whose name stands as a row of signoff/pending is a listed miss: it still runs and is reported,
 # and only an unlisted failure fails the run
 set -uo pipefail
 
 log_dir=build/ci/logs
-mkdir -p "$log_dir"
-passed=0
-failed=0
-missed=0
-failed_names=()
-missed_names=()
-stale_rows=()
+result_dir=build/ci/results
 
 listed() {
   [ -f signoff/pending ] && grep -q "^$1[[:space:]]" signoff/pending
 }
 
-for name in "$@"; do
+run_one() {
+  local name=$1 start result seconds
+  mkdir -p "$log_dir" "$result_dir"
+  rm -f "$result_dir/$name"
   start=$(date +%s)
   if make --no-print-directory "$name" >"$log_dir/$name.log" 2>&1; then
     result=pass
-    passed=$((passed + 1))
-    if listed "$name"; then
-      stale_rows+=("$name")
-    fi
   elif listed "$name"; then
     result=MISS
-    missed=$((missed + 1))
-    missed_names+=("$name")
-    tail -n 10 "$log_dir/$name.log" | sed "s/^/  $name: /"
   else
     result=FAIL
-    failed=$((failed + 1))
-    failed_names+=("$name")
-    tail -n 40 "$log_dir/$name.log" | sed "s/^/  $name: /"
   fi
-  printf '%-32s %-5s %5ss\n' "$name" "$result" "$(( $(date +%s) - start ))"
-done
+  seconds=$(( $(date +%s) - start ))
+  echo "$result $seconds" > "$result_dir/$name"
+  printf '%-32s %-5s %5ss\n' "$name" "$result" "$seconds"
+  [ "$result" = pass ]
+}
 
-if [ "${#missed_names[@]}" -gt 0 ]; then
-  echo "listed misses (signoff/pending): ${missed_names[*]}"
-fi
-if [ "${#stale_rows[@]}" -gt 0 ]; then
-  echo "passed but still listed in signoff/pending, remove the row: ${stale_rows[*]}"
-  failed=$((failed + ${#stale_rows[@]}))
-fi
-if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failed_names[*]} ${stale_rows[*]}"
-fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary() {
+  local name result seconds passed=0 failed=0
+  local failed_names=() missed_names=() stale_rows=()
+  for name in "$@"; do
+    if [ -f "$result_dir/$name" ]; then
+      read -r result seconds < "$result_dir/$name"
+    else
+      # a check that waits on another is not started when that one fails
+      echo "$name: not run"
+      result=FAIL
+      listed "$name" && result=MISS
+    fi
+    case $result in
+      pass)
+        passed=$((passed + 1))
+        listed "$name" && stale_rows+=("$name")
+        ;;
+      MISS)
+        missed_names+=("$name")
+        [ -f "$log_dir/$name.log" ] && tail -n 10 "$log_dir/$name.log" | sed "s/^/  $name: /"
+        ;;
+      *)
+        failed=$((failed + 1))
+        failed_names+=("$name")
+        [ -f "$log_dir/$name.log" ] && tail -n 40 "$log_dir/$name.log" | sed "s/^/  $name: /"
+        ;;
+    esac
+  done
+
+  if [ "${#missed_names[@]}" -gt 0 ]; then
+    echo "listed misses (signoff/pending): ${missed_names[*]}"
+  fi
+  if [ "${#stale_rows[@]}" -gt 0 ]; then
+    echo "passed but still listed in signoff/pending, remove the row: ${stale_rows[*]}"
+    failed=$((failed + ${#stale_rows[@]}))
+  fi
+  if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failed_names[*]} ${stale_rows[*]}"
+  fi
+  echo "ci: $passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+}
+
+# a check's own make takes its steps one at a time: of the flags of the make that started it, only the variables
+# set on its command line are passed on, never its job slots
+flags=" ${MAKEFLAGS:-} "
+case $flags in
+  *" -- "*) export MAKEFLAGS="-- ${flags#* -- }" ;;
+  *) unset MAKEFLAGS ;;
+esac
+unset MFLAGS
+
+case ${1:-} in
+  --one)
+    run_one "$2"
+    ;;
+  --summary)
+    shift
+    summary "$@"
+    ;;
+  *)
+    rm -rf "$result_dir"
+    for name in "$@"; do
+      run_one "$name"
+    done
+    summary "$@"
+    ;;
+esac
