@@ -141,7 +141,9 @@ $(foreach level,$(BLOCKS),$(eval $(call synth_level,$(level))))
 synth: $(addprefix synth-,$(BLOCKS))
 eqcheck: $(addprefix eqcheck-,$(BLOCKS))
 
-# CI: the placed slice against the synthesized netlist, which is itself proved against the RTL first
+# CI: the placed slice against the synthesized netlist, which is itself proved against the RTL first, on the cores
+# of a CI check
 .PHONY: ci-equivalence-hn_slice
+ci-equivalence-hn_slice: export EQCHECK_THREADS = $(CI_CORES)
 ci-equivalence-hn_slice: place-hn_slice
 	$(MAKE) eqcheck-netlist-hn_slice LAYOUT_NETLIST=build/hn_slice/place/hn_slice.v
