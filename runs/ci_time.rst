@@ -1,0 +1,105 @@
+CI run time
+===========
+
+CI ran its eight checks one after another and took 32 min 8 s on commit 8d131cc (``CI=true make test`` from an
+empty build folder). The top's function check alone took 1,288 s of the 1,928 s. Its mutants check reads the RTL
+(about 80 s), then builds the netlists that its proofs use in two single-threaded processes (7.4 to 9.7 minutes in these
+runs), and only then proves and simulates the mutants in parallel. The proofs of the last surviving mutants run on
+their own for the final two minutes. The bench and coverage checks run beside it within the same run and end first.
+About ten minutes of this check run on one or two cores at any thread count, and CI can't end sooner than it does.
+
+The checks now run side by side under ``make -j 2``. The top's function check starts first on 11 cores, and the
+other seven take 4 cores each, one after another beside it: sign-off's ``-j``, the threads of synthesis, layout and
+the equivalence proof. The slice is synthesized and placed once by ``ci-place-hn_slice``. The four checks that read
+the placed slice wait for it and are not started if it fails, in which case they are reported as not run and fail.
+Each check still runs in a make of its own and writes ``build/ci/logs/NAME.log``. A line is printed as each check
+ends, and the summary gives the last 40 lines of every failure and 10 of every listed miss, then the totals.
+Synthesis at 4 threads writes the same netlist as at 8 (the same SHA-256), and both function checks keep the same
+surviving mutants as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cores before
+     - before (s)
+     - cores now
+     - trial 1 (s)
+     - trial 2 (s)
+   * - ci-function-erciyes_hn
+     - 8
+     - 1,288
+     - 11
+     - 1,118
+     - 1,209
+   * - ci-function-hn_slice
+     - 8
+     - 266
+     - 4
+     - 394
+     - 422
+   * - ci-place-hn_slice
+     - 8 synthesis, 4 layout
+     - 42
+     - 4
+     - 42
+     - 37
+   * - ci-equivalence-hn_slice
+     - 8
+     - 41
+     - 4
+     - 76
+     - 30
+   * - ci-early-hn_slice
+     - sign-off's own (six sessions)
+     - 161
+     - 4
+     - 279
+     - 332
+   * - ci-early-erciyes_hn
+     - sign-off's own (six sessions)
+     - 123
+     - 4
+     - 124
+     - 124
+   * - ci-floorplan-hn_slice, ci-floorplan-rejects
+     - 1
+     - 6
+     - 1
+     - 5
+     - 8
+   * - whole run (wall)
+     -
+     - 1,928
+     -
+     - 1,124
+     - 1,216
+
+Both trials ran ``.ci/run`` in a clean clone with an empty home folder and ``CI=true``. Trial 1 was this change on
+8d131cc, and trial 2 was this change on 8ff872d (with the larger outlines). Trial 1 ended with::
+
+   checks ended after 1118 s
+   ci: 8 passed, 0 failed
+
+Trial 2 printed ``checks ended after 1210 s`` and the same totals. The seven other checks took 920 s in trial 1 and
+953 s in trial 2, so the top's function check sets the time.
+
+The machine was shared with other runs throughout (placement, routing, sign-off and mutants runs of 4 to 8 threads
+each). The one-minute load on its 15 cores had a median of 15.5 (at most 22.7) in the run before, 18.6 (22.7) in
+trial 1 and 20.9 (27.4) in trial 2. In trial 2 the run's own processes used 4.3 cores on average and 8 at most,
+although 12 to 15 of them were ready to run while the mutants were proved. The time on a machine of CI's own is
+therefore expected to be shorter, but it has not been measured.
+
+Sign-off compiles each testbench with four compile jobs whatever its ``-j`` is, and its early runs export the layout
+with all threads for a few seconds. Neither is bounded by the cores given above. In samples every 10 s, at most 10
+of the run's processes were ready at once in the first minutes of trial 2. The runner was seen to reject its bad
+inputs in a copy of the repository with six extra targets: one that passes, a failure, a listed failure, a listed
+target that passes, and a failing check with a check that waits on it. It reported::
+
+   ci-after-place: not run
+   listed misses (signoff/pending): ci-fail-listed
+   passed but still listed in signoff/pending, remove the row: ci-pass-listed
+   failed: ci-fail-b ci-place-bad ci-after-place ci-pass-listed
+   ci: 2 passed, 4 failed
+
+and ``make test`` exited with 2.
