@@ -1,9 +1,4 @@
 #!/usr/bin/env bash
-# runs make targets as checks, each with its own log in build/ci/logs
-#   run_checks.sh NAME...            one after another, then the summary
-#   run_checks.sh --one NAME         one check, as make starts it beside others: a line as it ends, and a failure
-#                                    unless it passed, so that the checks waiting on it are not started
-#   run_checks.sh --summary NAME...  the log's end of each failure and listed miss, then one line of totals
 # a check whose name stands as a row of signoff/pending is a listed miss: it still runs and is reported,
 # and only an unlisted failure fails the run
 set -uo pipefail
@@ -86,6 +81,7 @@ esac
 unset MFLAGS
 
 case ${1:-} in
+  # one check beside others, started by make; a failure stops the checks that wait on it
   --one)
     run_one "$2"
     ;;
@@ -93,6 +89,7 @@ case ${1:-} in
     shift
     summary "$@"
     ;;
+  # one after another
   *)
     rm -rf "$result_dir"
     for name in "$@"; do
