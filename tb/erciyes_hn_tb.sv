@@ -336,6 +336,16 @@ module erciyes_hn_tb;
   bit [33:0] inv_victim;
   longint    inv_seen_cycle;
 
+  // ACKs held back, for runs that release them in an order of their own
+  typedef struct {
+    int        agent;
+    bit [7:0]  tag;
+    bit [33:0] line;
+    bit [3:0]  op;
+  } held_t;
+  bit    ack_hold;
+  held_t held [$];
+
   initial begin
     rst_n = 1'b0;
     mreq_valid = 1'b0;
@@ -421,6 +431,7 @@ module erciyes_hn_tb;
     id_read_done = 1'b0;
     inv_victim = '0;
     inv_seen_cycle = 0;
+    ack_hold = 1'b0;
   end
 
   // message building
@@ -513,6 +524,20 @@ module erciyes_hn_tb;
       dst = remote_local(m[102:96]);
     end
     key = int'(m[30:0]);
+    if (ack_hold && (op == OP_GRANT || op == OP_SNP_FWD || op == OP_SNP_INV)) begin
+      held_t entry;
+      entry.agent = op == OP_SNP_FWD ? int'(m[91:85]) : dst;
+      entry.tag = m[38:31];
+      entry.line = m[72:39];
+      entry.op = op;
+      if (op != OP_SNP_INV) begin
+        complete_acq(m[30:0]);
+      end
+      if (entry.agent >= 0) begin
+        held.push_back(entry);
+      end
+      return;
+    end
     case (op)
       OP_GRANT: begin
         complete_acq(m[30:0]);
@@ -1214,6 +1239,9 @@ module erciyes_hn_tb;
     end
     rx_withhold[DRSP] = 1'b0;
     wait_quiet(5000);
+    for (int s = 0; s < 4; s++) begin
+      egress_fill(s, 900);
+    end
     check_counters(1'b1);
   endtask
 
@@ -1741,6 +1769,20 @@ module erciyes_hn_tb;
     end
     print_figure("heavy_retries", u_ref.retries_seen);
     print_figure("heavy_evictions", u_ref.invs_seen);
+
+    // retirement order under bursts of done heads, in each slice
+    ack_first = 1'b1;
+    ack_delay_min = 16;
+    ack_delay_max = 16;
+    inv_delay_min = 16;
+    inv_delay_max = 16;
+    retry_delay = 4;
+    for (int s = 0; s < 4; s++) begin
+      retire_burst(s, 400, 1'b0);
+      retire_burst(s, 432, 1'b1);
+      retire_burst(s, 464, 1'b0);
+      oldest_first(s, 500);
+    end
     check_counters(1'b1);
   endtask
 
@@ -1863,6 +1905,182 @@ module erciyes_hn_tb;
       fail($sformatf("%0d RETRY with %0d lines of %0d forwards and %0d single lines in each slice",
                      u_ref.retries_seen - retries_before, lines, length, single));
     end
+  endtask
+
+  // held ACKs of one line and opcode go to their ports now, in the order of their messages
+  function automatic int release_held(input bit [33:0] line, input bit [3:0] op);
+    int count;
+    count = 0;
+    for (int i = 0; i < held.size(); i++) begin
+      if (held[i].line == line && held[i].op == op) begin
+        send_ack(held[i].agent, held[i].tag, 0);
+        held.delete(i);
+        i--;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void release_all();
+    for (int i = 0; i < held.size(); i++) begin
+      send_ack(held[i].agent, held[i].tag, 0);
+    end
+    held.delete();
+    ack_hold = 1'b0;
+  endfunction
+
+  task automatic wait_held(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (held.size() < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (held.size() < count) begin
+      fail($sformatf("%0d of %0d forwards arrived", held.size(), count));
+    end
+  endtask
+
+  // 26 lines of one slice, each with a GRANT and one SNP_FWD outstanding; the SNP_FWDs are acknowledged first and
+  // then the GRANTs one a cycle, youngest line first, so that many lines have a done head at once. With replace, the
+  // 21 oldest lines finish and new ones take their place before the chains, so that the youngest lines are not the
+  // last ones taken. Every slice has a tracker entry and a forward ID for each request, so none is retried.
+  task automatic retire_burst(input int slice, input int base, input bit replace);
+    bit [33:0] lines [$];
+    int        owners [$];
+    longint    retries_before;
+    retries_before = u_ref.retries_seen;
+    ack_hold = 1'b1;
+    for (int i = 0; i < 26; i++) begin
+      lines.push_back(make_line(slice, base + i, 0));
+      owners.push_back(i);
+      issue_acq(i, lines[i]);
+    end
+    wait_held(26, 400);
+    if (replace) begin
+      for (int i = 0; i < 21; i++) begin
+        void'(release_held(lines[0], OP_GRANT));
+        lines.delete(0);
+        owners.delete(0);
+      end
+      wait_cycles(80);
+      for (int i = 0; i < 21; i++) begin
+        lines.push_back(make_line(slice, base + 26 + i, 0));
+        owners.push_back(26 + i);
+        issue_acq(26 + i, lines[lines.size() - 1]);
+      end
+      wait_held(26, 400);
+    end
+    for (int i = 0; i < lines.size(); i++) begin
+      issue_acq((owners[i] + 32) % 64, lines[i]);
+    end
+    wait_held(52, 400);
+    for (int i = 0; i < lines.size(); i++) begin
+      void'(release_held(lines[i], OP_SNP_FWD));
+    end
+    wait_cycles(80);
+    for (int i = lines.size() - 1; i >= 0; i--) begin
+      void'(release_held(lines[i], OP_GRANT));
+    end
+    release_all();
+    wait_quiet(4000);
+    if (u_ref.retries_seen != retries_before) begin
+      fail($sformatf("slice %0d retried %0d requests of a burst that fits its tracker", slice,
+                     u_ref.retries_seen - retries_before));
+    end
+  endtask
+
+  // of the lines whose heads are done, the oldest retires first. Ten lines A with one forward each are older than
+  // line B, which has a GRANT and 26 SNP_FWDs whose ACKs come first, and an eviction follows B. With the tracker
+  // full, B's GRANT and then the A lines' GRANTs are acknowledged, and ten new requests follow them on the port.
+  // Each A line retires ahead of B's chain and frees its entry, so no new request is retried; one A line left
+  // behind B's 26 retirements would leave the last request without an entry.
+  task automatic oldest_first(input int slice, input int base);
+    bit [33:0] line_b;
+    longint    retries_before;
+    issue_acq(28, make_line(slice, base + 12, 0));
+    issue_acq(29, make_line(slice, base + 12, 1));
+    wait_quiet(3000);
+    ack_hold = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      issue_acq(32 + i, make_line(slice, base + i, 0));
+    end
+    wait_held(10, 200);
+    line_b = make_line(slice, base + 10, 0);
+    issue_acq(1, line_b);
+    wait_held(11, 200);
+    for (int k = 0; k < 26; k++) begin
+      issue_acq(2 + k, line_b);
+    end
+    wait_held(37, 400);
+    issue_acq(30, make_line(slice, base + 12, 2));
+    wait_held(39, 200);
+    for (int i = 0; i < held.size(); i++) begin
+      if (held[i].op == OP_SNP_INV || held[i].line == make_line(slice, base + 12, 2)) begin
+        send_ack(held[i].agent, held[i].tag, 0);
+        held.delete(i);
+        i--;
+      end
+    end
+    wait_cycles(80);
+    for (int i = 0; i < 15; i++) begin
+      issue_acq(44 + i, make_line(slice, base + 13 + i, 0));
+    end
+    wait_held(52, 600);
+    void'(release_held(line_b, OP_SNP_FWD));
+    wait_cycles(80);
+    retries_before = u_ref.retries_seen;
+    void'(release_held(line_b, OP_GRANT));
+    for (int i = 0; i < 10; i++) begin
+      void'(release_held(make_line(slice, base + i, 0), OP_GRANT));
+    end
+    wait_cycles(1);
+    for (int i = 0; i < 10; i++) begin
+      issue_acq(i, make_line(slice, base + 30 + i, 0));
+    end
+    wait_cycles(120);
+    if (u_ref.retries_seen != retries_before) begin
+      fail($sformatf("slice %0d retried a request while its oldest done lines could have freed entries", slice));
+    end
+    release_all();
+    wait_quiet(4000);
+  endtask
+
+  // with msnp and mrsp out of credits, a slice's messages fill the merge and then its egress buffer. One message
+  // waits in the buffer when eight evicting requests follow one a cycle, two messages each; req_ready must fall in
+  // time for all of them to fit, and none may be lost
+  task automatic egress_fill(input int slice, input int base);
+    for (int i = 0; i < 8; i++) begin
+      issue_acq(40 + i, make_line(slice, base + i, 0));
+      issue_acq(48 + i, make_line(slice, base + i, 1));
+    end
+    for (int i = 0; i < 3; i++) begin
+      issue_acq(20 + i, make_line(slice, base + 10 + i, 0));
+    end
+    wait_quiet(3000);
+    peer_up[MSNP] = 1'b0;
+    peer_up[MRSP] = 1'b0;
+    wait_cycles(10);
+    rx_withhold[MSNP] = 1'b1;
+    rx_withhold[MRSP] = 1'b1;
+    peer_up[MSNP] = 1'b1;
+    peer_up[MRSP] = 1'b1;
+    wait_cycles(20);
+    for (int i = 0; i < 3; i++) begin
+      issue_acq(23 + i, make_line(slice, base + 10 + i, 0));
+    end
+    for (int i = 0; i < 4; i++) begin
+      issue_acq(i, make_line(slice, base + 20 + i, 0));
+    end
+    wait_cycles(60);
+    for (int i = 0; i < 8; i++) begin
+      issue_acq(4 + i, make_line(slice, base + i, 2));
+    end
+    wait_cycles(100);
+    rx_withhold[MSNP] = 1'b0;
+    rx_withhold[MRSP] = 1'b0;
+    wait_quiet(4000);
   endtask
 
   task automatic run_random();
