@@ -178,3 +178,12 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      -
      -
      -
+   * - Surviving mutants of the top testbench
+     - top and slice RTL
+     - mutants, then bench and coverage
+     -
+     -
+     -
+     -
+     -
+     -
