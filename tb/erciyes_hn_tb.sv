@@ -1942,10 +1942,9 @@ module erciyes_hn_tb;
     end
   endtask
 
-  // 26 lines of one slice, each with a GRANT and one SNP_FWD outstanding; the SNP_FWDs are acknowledged first and
-  // then the GRANTs one a cycle, youngest line first, so that many lines have a done head at once. With replace, the
-  // 21 oldest lines finish and new ones take their place before the chains, so that the youngest lines are not the
-  // last ones taken. Every slice has a tracker entry and a forward ID for each request, so none is retried.
+  // a full tracker retiring at once: 26 lines of one slice, each with a GRANT and one SNP_FWD, whose SNP_FWD ACKs
+  // come first and whose GRANT ACKs then come one a cycle, youngest line first. With replace, new lines take the
+  // places of the 21 oldest before the chains start. Every request has an entry and a forward ID, so none is retried.
   task automatic retire_burst(input int slice, input int base, input bit replace);
     bit [33:0] lines [$];
     int        owners [$];
@@ -1991,11 +1990,9 @@ module erciyes_hn_tb;
     end
   endtask
 
-  // of the lines whose heads are done, the oldest retires first. Ten lines A with one forward each are older than
-  // line B, which has a GRANT and 26 SNP_FWDs whose ACKs come first, and an eviction follows B. With the tracker
-  // full, B's GRANT and then the A lines' GRANTs are acknowledged, and ten new requests follow them on the port.
-  // Each A line retires ahead of B's chain and frees its entry, so no new request is retried; one A line left
-  // behind B's 26 retirements would leave the last request without an entry.
+  // oldest done line first: ten one-forward lines are older than line B, whose 26 SNP_FWDs are done, and an
+  // eviction follows B. With the tracker full, B's GRANT and then the ten GRANTs are acknowledged and ten new
+  // requests follow. Each older line must retire ahead of B's chain and free its entry in time for one of them.
   task automatic oldest_first(input int slice, input int base);
     bit [33:0] line_b;
     longint    retries_before;
@@ -2047,9 +2044,8 @@ module erciyes_hn_tb;
     wait_quiet(4000);
   endtask
 
-  // with msnp and mrsp out of credits, a slice's messages fill the merge and then its egress buffer. One message
-  // waits in the buffer when eight evicting requests follow one a cycle, two messages each; req_ready must fall in
-  // time for all of them to fit, and none may be lost
+  // egress buffer full behind the merge: with no msnp or mrsp credits, one GRANT waits in the slice while eight
+  // evicting requests follow one a cycle, two messages each. req_ready must fall in time, so none is lost.
   task automatic egress_fill(input int slice, input int base);
     for (int i = 0; i < 8; i++) begin
       issue_acq(40 + i, make_line(slice, base + i, 0));
