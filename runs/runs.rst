@@ -187,3 +187,21 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      -
      -
      -
+   * - Top sign-off on the new outline
+     - top
+     - whole sign-off, stopped in drc; FAIL electrical (port buffers), gatesim (pending row only)
+     - 0 (+100.8)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - not finished
+     - 6,432.0
+   * - Top sign-off on the new outline, port nets kept and ECO of router markers
+     - top
+     - routed, ECO
+     - 0 (+117.6)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 3 router markers, 0 after ECO
+     -
