@@ -31,7 +31,7 @@ each slice: 26 lines, each with a ``GRANT`` and one ``SNP_FWD`` outstanding, who
 ``GRANT`` ACKs then come one a cycle, youngest line first. In the second burst the 21 oldest lines finish and new lines
 take their place first, so that the order of allocation differs from the order of the entries. No request of a burst
 may be retried, and every line must retire. Both mutants stall two lines for good and release forward ID 0 in every
-cycle; the next burst is retried and the model reports a reused forward tag.
+cycle, so the next burst is never answered in full and the model reports a reused forward tag.
 
 Mutant 95 (``u_slice1``) and the slice's mutant 19 also change the oldest-first order, but only between one fixed pair
 of entries and only after an event that the ports cannot place on those entries: an eviction that does not use entry 5
@@ -103,20 +103,26 @@ Results
      - 20 of 20
      - 20 of 20
    * - top testbench, twelve runs
-     - PASS
+     - PASS (the mutants check's runs with no mutant)
      - PASS, 17 of 17 items
    * - top coverage, lines and branches
      - not rerun
      - 99.5 % and 98.9 % (at least 90)
 
-The after run drew the same 50 mutants (1358 s). The bench and coverage figures come from
+The after run drew the same 50 mutants (1358 s). The RTL then gained assertions on the main line (run record RTL
+assertions armed after reset); the mutants check repeated on that RTL with this testbench gave the same 27 of 30 and
+16 of 20 with the same survivors (1389 s), and the twelve runs passed on it with their assertions on (17 of 17
+items, the same figures). The bench and coverage figures come from
 ``signoff run signoff/erciyes_hn.toml --only bench,coverage -j 4`` on the new testbench; the storm run's figures did
-not move (``bench_mreq_per_kcycle`` and ``bench_dreq_per_kcycle`` 1000, ``bench_cycles`` 7400). The twelve runs take
-about 35 s of CPU together in the mutated netlist, up from about 30 s, inside the 40 s that the check allows.
+not move (``bench_mreq_per_kcycle`` and ``bench_dreq_per_kcycle`` 1000, ``bench_cycles`` 7400). With no mutant on,
+the twelve runs take about 35 s of CPU together in the mutated netlist, up from about 30 s, inside the 40 s that the
+check allows.
 
-Misses
-------
+Misses and checks not run
+--------------------------
 
 - Mutant 95 of the top and mutant 19 of the slice survive. Each reorders the retirement of one pair of tracker
   entries in a narrow state; no run of either testbench sees the few cycles by which an entry comes free late.
 - The six verdicts of no behavioural change are reasoned, not proved.
+- The slice's mutants check was not repeated on the RTL with the new assertions; its testbench did not change.
+- Coverage after the rebase onto the RTL with the new assertions was not rerun.
