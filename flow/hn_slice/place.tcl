@@ -16,16 +16,18 @@ scan_stitch -chains {0 clk 1 clk 2 clk 3 clk}
 buffer_ports
 
 # Timing repair rebuilt the logic behind two top inputs and wired the ports to gates, past their buffers, so the
-# nets between ports and port buffers are kept as they are. Clock ports stay free for the tree.
+# nets between ports and port buffers are kept as they are. Clock ports stay free for the tree, and supply
+# nets for the cells that later stages connect.
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_sources [get_full_name $source]
   }
 }
-foreach port [get_ports *] {
-  if {[get_full_name $port] ni $clock_sources} {
-    set_dont_touch [get_nets -of_objects $port]
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$port getName] ni $clock_sources} {
+    $net setDoNotTouch 1
   }
 }
 estimate_parasitics -placement
