@@ -35,6 +35,12 @@ Placement buffers every port, but timing repair at global route rebuilt the logi
 their port buffers are now marked dont-touch once the buffers are placed, at both levels, clock ports aside. The
 layout of b1dd5c6 keeps every port buffer.
 
+That first version marked the supply ports' nets as well. Every cell added after placement (clock and hold buffers,
+decap and fill) was then left off VDD and VSS by the later stages' global connection, and the slice's whole run at
+b1dd5c6 failed its grid check at once (``fail pins: 63234 supply pins are on no net of their kind``, the first fill
+cells listed). The run was stopped; the marking now takes signal nets only (commit 993ea19), and the routed DEF's
+supply nets again join every instance (``( * VDD )``).
+
 Router markers
 --------------
 
