@@ -168,5 +168,8 @@ Second review
      - The top storm gives each slice a quarter of its peak request rate, so the slice's drop is judged at a quarter of
        its worst activity.
      - medium
-     - The slice's drop is judged with the slice storm's activity, and the top adds a storm on one slice.
-     - ``slice:storm`` as the slice's power workload; ``top:onestorm``
+     - The slice's drop is judged with the slice storm's activity. The top's drop is signed off with the even storm
+       and judged again with the storm on one slice, and the levels' drops are added for each.
+     - ``slice:storm`` as the slice's power workload; ``top:storm`` in the top's whole run and ``top:onestorm`` in
+       ``make signoff``'s second power and drop run, each through ``make ir-budget``; the estimate
+       ``make ir-onestorm-erciyes_hn`` with each slice in turn at its peak (grid plan, Results)
