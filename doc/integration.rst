@@ -8,10 +8,12 @@ tested through its scan chains and its TAP. This document gives what the die's f
 sequence and test program must provide. The ports, messages and registers are specified in the interface document
 (Erciyes-HN interface) and the design in the specification (Erciyes-HN specification).
 
-Every figure names the run or document that gave it. The outline is being enlarged for the release layout, so the
-figures that follow the outline are given twice, for the signed-off layout and for the floorplan now in closure, in
-tables with a column for the release layout. That column is filled from the release's sign-off runs and the
-hand-off manifest.
+The figures are those of the release layout, which ``make signoff`` built from a clean checkout of commit 993ea19,
+and each names the run or file that gave it. "Sign-off, slice" and "sign-off, top" are the whole sign-off runs of
+that build (``signoff run signoff/LEVEL.toml``, run record Whole sign-off from a clean checkout), and "sign-off,
+one-slice storm" is the top's power and drop run on the ``onestorm`` workload that ``make signoff`` adds. "Flow,
+slice" and "flow, top" are the reports of the flow's final stage (``build/LEVEL/final/reports/summary.txt``). A
+file name stands for that view or log of the same build.
 
 Outline and orientation
 -----------------------
@@ -25,33 +27,44 @@ the north-south channel up.
    :header-rows: 1
 
    * - item
-     - signed-off layout
-     - floorplan in closure
-     - release layout
+     - figure
+     - source
    * - block outline
-     - 266.112 x 218.160
      - 271.296 x 226.800
-     - to be taken from the release's LEF abstract
+     - ``build/erciyes_hn/final/erciyes_hn.def``, die area
    * - slice outline
-     - 104.976 x 103.680
      - 107.568 x 108.000
-     - as above
+     - ``build/hn_slice/views/hn_slice.lef``, size
    * - spine width
      - 56.16
-     - 56.16
-     -
+     - ``erciyes_hn.def``, places of ``u_slice0`` and ``u_slice1``
    * - north-south channel
      - 10.8
-     - 10.8
-     -
-   * - source
-     - run records Whole sign-off of the slice and Whole sign-off of the top
-     - floorplan scripts of commit b670568 (slice from its scan netlist at 52.6% of the rows)
-     -
+     - ``erciyes_hn.def``, places of ``u_slice0`` and ``u_slice2``
 
-The block has been laid out and signed off in R0 only. It may be mirrored about its vertical axis (MY), which
-reverses the order of the south-edge pins from west to east; no other orientation has been considered. The bump pads
-of the block (see Supply) must land on the die's bump array, which fixes the block's origin on the array's grid.
+.. list-table:: Slice places (um)
+   :header-rows: 1
+
+   * - instance
+     - origin
+     - orientation
+   * - ``u_slice0``
+     - 0, 0
+     - R0
+   * - ``u_slice1``
+     - 163.728, 0
+     - MY
+   * - ``u_slice2``
+     - 0, 118.8
+     - R0
+   * - ``u_slice3``
+     - 163.728, 118.8
+     - MY
+
+The places are those of ``erciyes_hn.def``. The block has been laid out and signed off in R0 only. It may be
+mirrored about its vertical axis (MY), which reverses the order of the south-edge pins from west to east, and no
+other orientation has been considered. The bump sites of the block (see Supply) must lie on the die's bump array,
+which fixes the block's origin on the array's grid.
 
 South edge
 ----------
@@ -60,13 +73,13 @@ All mesh and die-to-die ports stand on the south edge, in the order of the abutt
 significant bit first, from west to east. The order is generated from the interface definition in ``hn_pkg``. The
 mesh stop's pins must match it in order, layer and pitch.
 
-.. list-table:: South-edge pins, west to east
+.. list-table:: South-edge pins, west to east (``erciyes_hn.def``)
    :header-rows: 1
 
    * - group
      - pins, in order
      - count
-     - first pin, x (um), floorplan in closure
+     - first pin centre, x (um)
    * - ``mreq``
      - ``mreq_valid``, ``mreq_data[0]`` to ``[95]``, ``mreq_ready``
      - 98
@@ -88,18 +101,17 @@ mesh stop's pins must match it in order, layer and pitch.
      - 108
      - 149.340
 
-The 522 pins are M5 shapes of 0.024 x 0.084 um at the edge, on a pitch of 0.096 um (two M5 tracks) without a gap
-between groups, so they span 50.016 um. The pin region starts 2 um inside the spine's west edge, and the first pin
-stands 2.028 um east of it (x = 109.596 to 159.612 um in the placed layout of the 271.296 um outline, commit
-e818940). The release layout's positions are those of its LEF abstract.
+The 522 pins are M5 shapes of 0.024 x 0.084 um at the edge, on a pitch of 0.096 um (two M5 tracks) with no gap
+between groups, so their centres span 50.016 um, from x = 109.596 to 159.612 um. The pin region starts 2 um inside
+the spine's west edge (x = 107.568 um). The top's DEF and its LEF abstract give every position.
 
 North edge
 ----------
 
 The register port, the three clocks, the three resets, ``test_mode``, ``scan_en``, the 20 scan inputs and outputs
-and the TAP stand on the north edge: 134 pins on M5, of the same shape, between x = 109.596 and 161.724 um in the
-placed layout of commit e818940, at least 0.096 um apart. Their order is the pin placer's and carries no meaning;
-the LEF abstract gives each position.
+and the TAP stand on the north edge. They are 134 M5 pins of the same shape, with centres between x = 109.596 and
+161.724 um and at least 0.096 um apart (``erciyes_hn.def``). Their order is the pin placer's and carries no
+meaning.
 
 Layers
 ------
@@ -114,11 +126,11 @@ Layers
      - rails, signals from M2
      - rails, signals from M2
    * - M3, M4
-     - signals
+     - signals (the slice's pins are on M4)
      - signals
    * - M5, M6
      - signals, supply straps (M6 straps are the slice's supply pins)
-     - signals, supply straps
+     - signals (the block's pins are on M5), supply straps
    * - M7
      -
      - signals and supply straps
@@ -132,70 +144,45 @@ the block. Pins are reached from the south or north only.
 Supply
 ------
 
-Supply enters from the package's 50 um bump array, VDD and VSS alternating. The block holds 16 um pads on that
-array, centred in the outline with every pad at least the bump margin inside it; a pad carries VDD where its column
+Supply enters from the package's 50 um bump array, VDD and VSS alternating. The block takes it at 16 um pad sites
+on that array, centred in the outline with every pad at least 2 um inside it. A site carries VDD where its column
 and row numbers add up to an even number. Each pad lands on the two M9 straps of its rail that lie wholly under it,
-and the die's bumps must connect to these pads only.
+and the die's bumps must connect to these sites only. The layout draws the straps and no pad shapes. The
+abstract's VDD and VSS pins are the ends of the M8 straps and of two M6 straps in the north-south channel at the
+west and east edges. Sign-off feeds the block at the bump sites alone, so a die grid that joins these pins is outside
+what was signed off.
 
-.. list-table:: Bump pads
+.. list-table:: Bump sites and top straps
    :header-rows: 1
 
    * - item
-     - signed-off layout
-     - release layout
+     - figure
+     - source
    * - array
-     - 6 columns, 4 rows, 12 pads a rail
-     - to be taken from the release floorplan's log (``bumps:`` line) and the Power grid plan
+     - 6 columns, 5 rows, 15 pads a rail
+     - ``build/erciyes_hn/floorplan/floorplan.log``, ``bumps:`` line
    * - pad centres (um)
-     - x = 8.056 + 50 i, y = 34.08 + 50 j
-     -
-   * - source
-     - Power grid plan, section Bumps
-     -
-
-M9 (vertical) and M8 (horizontal) carry the two rails only, in 2.0 um straps on a pitch of 6.25 um a rail, at a
-phase that puts each pad centre midway between a VDD and a VSS strap. M7 carries 0.544 um straps a pair every 2.7
-um, which join the slices' M6 supply pins. The derivation and the cut arrays are in the Power grid plan.
-
-The block's drop budget is the specification's: 3% of the supply at 1.25 times peak power, which is 2.4% at peak,
-split into 1.8% for the top (bumps to the slices' pins and the top's cells) and 0.6% for the slice.
-
-.. list-table:: Static drop at the storm workload, from the bumps (estimates)
-   :header-rows: 1
-
-   * - rail
-     - top, worst
-     - slice, own
-     - block, at most
-     - block at 1.25 times peak
-     - left of the 3%
-     - run
-   * - VDD
-     - 1.06%
-     - 0.36%
-     - 1.42%
-     - 1.78%
-     - 1.22% (8.6 mV)
-     - run records Whole sign-off of the top and Whole sign-off of the slice
-   * - VSS
-     - 1.13%
-     - 0.35%
-     - 1.48%
-     - 1.85%
-     - 1.15% (8.1 mV)
+     - x = 10.648 + 50 i (i = 0 to 5), y = 13.4 + 50 j (j = 0 to 4)
      - as above
-   * - either
-     -
-     -
-     -
-     -
-     -
-     - release layout: to be filled from ``make ir-budget`` on the release's sign-off runs
+   * - VDD pads
+     - i + j even
+     - Power grid plan, section Bumps
+   * - M9 straps, vertical, 2.0 um wide
+     - centres at x = 5.96 + 6.25 k (VSS) and 9.085 + 6.25 k (VDD)
+     - ``erciyes_hn.def``
+   * - M8 straps, horizontal, 2.0 um wide
+     - centres at y = 2.464 + 6.25 k (VSS) and 5.589 + 6.25 k (VDD)
+     - ``erciyes_hn.def``
 
-The block's figure adds the top's worst drop anywhere to the slice's own, so it bounds the drop at any slice cell
-from above. What is left of the 3% at 1.25 times peak is the share that the block leaves to the package and the
-die's connection to its bumps. The figures scale linearly with power and rest on the memories' typical views and
-the specification's macro power, so they are estimates.
+M9 and M8 carry the two rails only, at a phase that puts each pad centre midway between a VDD and a VSS strap.
+M7 carries 0.544 um straps a pair every 2.7 um, which join the slices' M6 supply pins. The derivation, the cut
+arrays and a map of the pads are in the Power grid plan.
+
+The block's drop budget is the specification's, 3% of the supply at 1.25 times peak power, which is 2.4% at peak.
+The top is held to 1.8% (from the bumps to the slices' pins and the top's cells) and the slice to 0.6%, 2.4%
+together at peak. What the block's drop, scaled to 1.25 times peak, leaves of the 3% is the share of the package
+and of the die's connection to the bumps. The Power grid plan gives the drops of the release layout and that share
+for each rail and workload (section Results).
 
 .. list-table:: Power of each workload
    :header-rows: 1
@@ -203,19 +190,19 @@ the specification's macro power, so they are estimates.
    * - workload
      - power
      - run
-   * - top storm (one ``ACQ`` a cycle over four slices), as sign-off counts it
-     - 154.8 mW: each slice at its own run's 31.7 mW, each die-to-die buffer at 4.44 mW, and the top's cells
-     - run record Top power grid over the die-to-die buffers (the trial layout; the committed layout's whole run
-       did not record it)
-   * - slice storm (one ``ACQ`` a cycle into one slice)
-     - 31.7 mW a slice, 25.1 mW of it in the memories
-     - run record Whole sign-off of the slice
-   * - one-slice storm at the top (``onestorm``)
-     - not measured
-     -
-   * - peak load of the grid's design, every load at its peak figure
-     - 220 mW, 314 mA a rail
-     - Power grid plan, section Budget
+   * - even storm at the top (top testbench run ``storm``), as sign-off counts it
+     - not yet available
+     - sign-off, top
+   * - one-slice storm at the top (top run ``onestorm``), as sign-off counts it
+     - not yet available
+     - sign-off, one-slice storm
+   * - slice storm (slice run ``storm``, one ``ACQ`` a cycle into one slice)
+     - 31.7 mW, 25.1 mW of it in the memories
+     - sign-off, slice
+
+Sign-off counts each slice at the power of its own run, whatever the top's workload, so the two top workloads
+differ only in the top's own cells and the die-to-die buffers. The Power grid plan gives the peak load of the grid's
+design (section Budget).
 
 Clocks
 ------
@@ -240,32 +227,80 @@ Clocks
      - asynchronous to both
      - TAP
 
-In the ``shift`` mode every clock runs at 10 ns. Timing is signed off for setup at SS (0.63 V, 100 C) and for hold
-at SS and FF (0.77 V, 0 C), with 5% on-chip variation, 40 ps of setup and 8 ps of hold uncertainty.
+In the ``shift`` mode every clock runs at 10 ns. Sign-off times setup and hold in both modes at SS (0.63 V, 100 C),
+TT (0.7 V, 25 C) and FF (0.77 V, 0 C), with 5% on-chip variation, 40 ps of setup and 8 ps of hold uncertainty.
 
 The port budgets count from the mean clock arrival at the block's port registers, not from the clock pin. The die's
 tree must therefore clock the mesh stop's and the die-to-die link's registers in step with the block's registers,
-which is the ``clk`` pin's arrival plus the block's insertion delay. The Liberty views give that delay as the
-``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock pin.
+which is the ``clk`` pin's arrival plus the block's insertion delay at the ports below. The Liberty views give that
+delay as the ``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock pin.
 
-.. list-table:: Clock tree of ``clk`` at SS
+.. list-table:: Clock tree of ``clk``
    :header-rows: 1
 
    * - figure
-     - signed-off layout
-     - release layout
-   * - top registers: latency, skew
-     - 332 ps, 26.8 ps
-     -
-   * - skew of the port registers
-     - 16.0 ps, limit 30 ps
-     -
-   * - slice's own tree: latency, skew; port registers
-     - 215.6 ps, 18.7 ps; 9.6 ps
-     -
-   * - source
-     - run records Whole sign-off of the top and Whole sign-off of the slice
-     -
+     - value
+     - run
+   * - top: clock latency, SS (``clock_latency_ns``)
+     - not yet available
+     - sign-off, top
+   * - top: clock skew (``clock_skew_ns``)
+     - not yet available
+     - sign-off, top
+   * - top: insertion delay at the ports, the mean clock arrival at the port registers, SS, TT and FF
+     - not yet available
+     - sign-off, top
+   * - top: port registers, worst distance from their mean arrival in any mode and corner (``port_skew_ns``,
+       limit 62.5 ps in ``func``)
+     - not yet available
+     - sign-off, top
+   * - top: clock slew at the registers, TT (limit 60 ps)
+     - not yet available
+     - sign-off, top
+   * - top: mean arrival at the slices' registers against the top's, worst slice, SS and FF
+     - +5.6 ps, +7.5 ps
+     - flow, top
+   * - slice: clock latency, SS (``clock_latency_ns``)
+     - 225.9 ps
+     - sign-off, slice
+   * - slice: clock skew (``clock_skew_ns``)
+     - 16.9 ps
+     - sign-off, slice
+   * - slice: insertion delay at the ports, the mean clock arrival at the port registers, SS, TT and FF
+     - 225.9 ps, 168.7 ps, 136.8 ps
+     - sign-off, slice
+   * - slice: port registers, worst distance from their mean arrival in any mode and corner (``port_skew_ns``,
+       limit 62.5 ps in ``func``)
+     - 8.9 ps
+     - sign-off, slice
+   * - slice: clock slew at the registers, TT (limit 60 ps)
+     - 20.2 ps
+     - sign-off, slice
+
+.. list-table:: Slack, router's extraction
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - top: setup, ``func`` at SS, TT and FF
+     - not yet available
+     - sign-off, top
+   * - top: setup, ``shift`` at SS
+     - not yet available
+     - sign-off, top
+   * - top: hold at SS, TT and FF (both modes)
+     - not yet available
+     - sign-off, top
+   * - slice: setup, ``func`` at SS, TT and FF
+     - +43.7 ps, +188.1 ps, +263.7 ps
+     - sign-off, slice
+   * - slice: setup, ``shift`` at SS
+     - +6,499 ps
+     - sign-off, slice
+   * - slice: hold at SS, TT and FF (both modes)
+     - +22.6 ps, +19.0 ps, +12.9 ps
+     - sign-off, slice
 
 .. list-table:: Port budgets, time outside the block in each period
    :header-rows: 1
@@ -318,10 +353,9 @@ A bring-up from power-up runs as follows.
 The credit links come up on their own. ``msnp_up``, ``mrsp_up``, ``drsp_up`` and ``dreq_up`` rise in the second
 cycle after the core reset has ended and the owner tables are clear. A link is up while both its ``*_up`` and the
 peer's ``*_peer_up`` are high, and the receiver then grants its free space one credit a cycle (``dreq_crd`` grants
-128 after a reset of either end). ``PORT_EN`` does not take ``dreq``
-down, so ``dreq`` messages sent before it is set wait in the ingress buffer. The receivers of ``msnp``, ``mrsp`` and
-``drsp`` must return credits without waiting for anything that the block is to accept, as the interface document
-requires.
+128 after a reset of either end). ``PORT_EN`` does not take ``dreq`` down, so ``dreq`` messages sent before it is
+set wait in the ingress buffer. The receivers of ``msnp``, ``mrsp`` and ``drsp`` must return credits without
+waiting for anything that the block is to accept, as the interface document requires.
 
 Test
 ----
@@ -331,36 +365,66 @@ functional operation and high for shift. ``test_mode`` takes the resets past the
 pins act directly, and ``scan_en`` gives every flop its scan input and holds every clock gate open. Shift runs at
 10 ns (100 MHz) on every clock.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains, traced in the final netlists
    :header-rows: 1
 
-   * - chains
+   * - chain
      - place
      - clock
-     - flops each
-   * - 0 to 15
-     - slice s holds chains 4 s to 4 s + 3
+     - flops
+     - inversions
+   * - 4 s
+     - slice s (``u_slice0`` to ``u_slice3``)
      - ``clk``
-     - 1,382 or 1,383
-   * - 16, 17, 19
+     - 1,382
+     - 1,394
+   * - 4 s + 1
+     - slice s
+     - ``clk``
+     - 1,383
+     - 1,393
+   * - 4 s + 2
+     - slice s
+     - ``clk``
+     - 1,382
+     - 1,386
+   * - 4 s + 3
+     - slice s
+     - ``clk``
+     - 1,383
+     - 1,385
+   * - 16
      - top
      - ``clk``
-     - 3,251, 3,251 and 3,252
+     - 3,251
+     - 3,251
+   * - 17
+     - top
+     - ``clk``
+     - 3,251
+     - 3,251
    * - 18
      - top, register port
      - ``reg_clk``
      - 38
+     - 38
+   * - 19
+     - top
+     - ``clk``
+     - 3,252
+     - 3,252
 
-The lengths were traced in the final netlists of both levels at commit e818940 (``scripts/scan_chains.py``, as
-``make scan-sim-erciyes_hn`` runs it): 31,912 scan flops on 20 chains. The top's chains set the load time, 3,252
-shift cycles or 32.5 us at 10 ns. Each scan flop's output is inverted from its scan input, so a value reaches
-``scan_out`` inverted once for each flop of the chain. Each chain stays in one clock domain and ends on no
-synchronizer's first stage.
+The chains were traced from ``scan_out`` back to ``scan_in`` in the release layout's final netlists of both levels
+(``scripts/scan_chains.py``, as ``make scan-sim-erciyes_hn`` runs it), which hold 31,912 scan flops on 20 chains.
+Every scan flop shifts from its inverted output, and a few chains of the slice pass inverters as well. A value
+therefore reaches ``scan_out`` inverted where the chain's count of inversions is odd. The top's chains set the load
+time, 3,252 shift cycles or 32.5 us at 10 ns. Each chain stays in one clock domain and ends on no synchronizer's
+first stage.
 
 The 24 memories are tested by the memory test through the TAP, which runs at speed on ``clk``. The interface
 document, section Test access port, gives the instructions, the status bits of each macro and a tester pattern of
-247 TCK; the test itself takes 2,567 ``clk`` cycles. ``make mbist-netlist`` runs that pattern on the netlists with a
-fault in each macro in turn, and ``make mbist-final`` on both final routed netlists.
+247 TCK, and the test itself takes 2,567 ``clk`` cycles. ``make mbist-netlist`` runs that pattern on the netlists
+with a fault in each macro in turn, and ``make mbist-final`` on both final routed netlists.
 
 Views
 -----
@@ -411,16 +475,20 @@ Known limits
 ------------
 
 - The memories have typical views only. They are derated by 10% in timing, their power is the specification's, and
-  every drop figure rests on them, so timing at the memories' pins and every drop figure are estimates.
+  every drop figure rests on them, so timing at the memories' pins, every power figure and every drop figure are
+  estimates.
 - With one slice under the storm, the top's testbench measures 589 ``mreq`` and 607 ``dreq`` requests per 1,000
   cycles with 2,105 ``RETRY`` messages (top testbench on the RTL, ``+test=onestorm``). The specification's 980 holds
-  for the even storm only; traffic whose lines all hash to one slice gets about 600.
-- Open on the pending list: ``erciyes_hn:gatesim``. At the top the slices run as RTL, and two assertions of the
-  slice's egress fired from the all-ones start before the reset reached the slice. They are removed and the slice
-  synthesizes to the same netlist, but the whole runs of both levels have not been repeated on that RTL. No row
-  starts with ``tool:``.
-- The layout of the enlarged outline has not been signed off. Every figure of the floorplan in closure above is
-  taken from its floorplan or placement, and the release column is empty until the release runs.
+  for the even storm only, and traffic whose lines all hash to one slice gets about 600.
+- The top has 38,648 cells of its own after layout (flow, top), against the 17,000 that the specification plans.
+  Synthesis gives 21,697 (``build/erciyes_hn/synth/reports/counts.txt``), and the rest are the buffers at the ports
+  and the hold buffers that layout adds.
+- Two surviving mutants change what the ports can see and are listed as misses (run record Surviving mutants of the
+  top testbench): mutant 95 of the top's check and mutant 19 of the slice's. Each reorders the retirement of one pair
+  of tracker entries in a narrow state, and no run of either testbench sees the few cycles by which an entry comes
+  free late.
+- The pending list of sign-off (``signoff/pending``) is empty, so no check of either level is left open there and
+  no row starts with ``tool:``.
 - The memories have no layout in the kit, so both GDS files hold them as empty cells, to be replaced by their own
   layouts.
 - The timing models leave out path exceptions with ``-to`` or ``-through`` (the crossings' ``set_max_delay``), so
@@ -428,4 +496,3 @@ Known limits
 - The SPEF files of the three corners are one extraction.
 - The constraints time the ``func`` and ``shift`` modes only. Capture, with ``test_mode`` high and ``scan_en`` low,
   has no mode of its own.
-- The one-slice storm's power has not been measured.
