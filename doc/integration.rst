@@ -191,12 +191,12 @@ for each rail and workload (section Results).
      - power
      - run
    * - even storm at the top (top testbench run ``storm``), as sign-off counts it
-     - not yet available
+     - 154.5 mW, 150.5 mW of it in the slices and the die-to-die buffers
      - sign-off, top
-   * - one-slice storm at the top (top run ``onestorm``), as sign-off counts it
-     - not yet available
+   * - one-slice storm at the top (top testbench run ``onestorm``), as sign-off counts it
+     - 154.4 mW, 150.6 mW of it in the slices and the die-to-die buffers
      - sign-off, one-slice storm
-   * - slice storm (slice run ``storm``, one ``ACQ`` a cycle into one slice)
+   * - slice storm (slice testbench run ``storm``, one ``ACQ`` and one ``ACK`` every cycle)
      - 31.7 mW, 25.1 mW of it in the memories
      - sign-off, slice
 
@@ -242,20 +242,23 @@ delay as the ``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock p
      - value
      - run
    * - top: clock latency, SS (``clock_latency_ns``)
-     - not yet available
+     - 391.2 ps
      - sign-off, top
    * - top: clock skew (``clock_skew_ns``)
-     - not yet available
+     - 27.1 ps
      - sign-off, top
    * - top: insertion delay at the ports, the mean clock arrival at the port registers, SS, TT and FF
-     - not yet available
+     - 391.2 ps, 294.9 ps, 241.4 ps
+     - sign-off, top
+   * - top: insertion delay of ``reg_clk`` and ``jtag_tck`` at their port registers, SS, TT and FF
+     - 38.9, 28.3 and 22.5 ps; 86.5, 61.5 and 47.8 ps
      - sign-off, top
    * - top: port registers, worst distance from their mean arrival in any mode and corner (``port_skew_ns``,
        limit 62.5 ps in ``func``)
-     - not yet available
+     - 12.1 ps
      - sign-off, top
    * - top: clock slew at the registers, TT (limit 60 ps)
-     - not yet available
+     - 31.3 ps
      - sign-off, top
    * - top: mean arrival at the slices' registers against the top's, worst slice, SS and FF
      - +5.6 ps, +7.5 ps
@@ -284,13 +287,13 @@ delay as the ``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock p
      - value
      - run
    * - top: setup, ``func`` at SS, TT and FF
-     - not yet available
+     - +123.3 ps, +282.5 ps, +363.3 ps
      - sign-off, top
    * - top: setup, ``shift`` at SS
-     - not yet available
+     - +1,014 ps
      - sign-off, top
    * - top: hold at SS, TT and FF (both modes)
-     - not yet available
+     - +29.5 ps, +17.3 ps, +5.8 ps
      - sign-off, top
    * - slice: setup, ``func`` at SS, TT and FF
      - +43.7 ps, +188.1 ps, +263.7 ps
@@ -416,15 +419,18 @@ pins act directly, and ``scan_en`` gives every flop its scan input and holds eve
 
 The chains were traced from ``scan_out`` back to ``scan_in`` in the release layout's final netlists of both levels
 (``scripts/scan_chains.py``, as ``make scan-sim-erciyes_hn`` runs it), which hold 31,912 scan flops on 20 chains.
-Every scan flop shifts from its inverted output, and a few chains of the slice pass inverters as well. A value
+Every scan flop shifts from its inverted output, and the slice's chains pass a few inverters as well. A value
 therefore reaches ``scan_out`` inverted where the chain's count of inversions is odd. The top's chains set the load
 time, 3,252 shift cycles or 32.5 us at 10 ns. Each chain stays in one clock domain and ends on no synchronizer's
 first stage.
 
 The 24 memories are tested by the memory test through the TAP, which runs at speed on ``clk``. The interface
 document, section Test access port, gives the instructions, the status bits of each macro and a tester pattern of
-247 TCK, and the test itself takes 2,567 ``clk`` cycles. ``make mbist-netlist`` runs that pattern on the netlists
-with a fault in each macro in turn, and ``make mbist-final`` on both final routed netlists.
+247 TCK, and the test itself takes 2,567 ``clk`` cycles. ``make mbist-netlist`` runs that pattern on the netlists,
+clean and with a fault in each macro in turn, and ``make mbist-final`` on both final routed netlists.
+
+On the release layout's final netlists, ``make signoff`` ran the shift through every chain against the traced
+counts (``make scan-sim-erciyes_hn``) and the memory test (``make mbist-final``, 28 runs), and both passed.
 
 Views
 -----
@@ -478,11 +484,13 @@ Known limits
   every drop figure rests on them, so timing at the memories' pins, every power figure and every drop figure are
   estimates.
 - With one slice under the storm, the top's testbench measures 589 ``mreq`` and 607 ``dreq`` requests per 1,000
-  cycles with 2,105 ``RETRY`` messages (top testbench on the RTL, ``+test=onestorm``). The specification's 980 holds
+  cycles with 2,105 ``RETRY`` messages (sign-off, top, bench check, run ``onestorm``). The specification's 980 holds
   for the even storm only, and traffic whose lines all hash to one slice gets about 600.
 - The top has 38,648 cells of its own after layout (flow, top), against the 17,000 that the specification plans.
-  Synthesis gives 21,697 (``build/erciyes_hn/synth/reports/counts.txt``), and the rest are the buffers at the ports
-  and the hold buffers that layout adds.
+  Synthesis gives 21,697 (``build/erciyes_hn/synth/reports/counts.txt``), and most of the rest are hold buffers,
+  buffers at the ports and buffers for slew on the nets into and over the slices, which layout adds. Sign-off's size
+  check counts the synthesized cells without buffers and ties, 21,683 against the 34,000 of its limits (sign-off,
+  top).
 - Two surviving mutants change what the ports can see and are listed as misses (run record Surviving mutants of the
   top testbench): mutant 95 of the top's check and mutant 19 of the slice's. Each reorders the retirement of one pair
   of tracker entries in a narrow state, and no run of either testbench sees the few cycles by which an entry comes
