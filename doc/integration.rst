@@ -280,7 +280,7 @@ delay as the ``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock p
      - 20.2 ps
      - sign-off, slice
 
-.. list-table:: Slack, router's extraction
+.. list-table:: Slack
    :header-rows: 1
 
    * - figure
@@ -475,7 +475,7 @@ the commit that built them. None of them is committed.
 
 A flat timing run of the die reads each level's netlist and SPEF (the slice's once for each instance) with the
 SDCs, as ``make flat-timing`` does for the block. The SDCs take the port budgets at the mean clock arrival from the
-sign-off command's helper (``source /opt/signoff/sdc.tcl``), which such a run needs beside them.
+sign-off command's SDC procedures (``source /opt/signoff/sdc.tcl``), which such a run needs beside them.
 
 Known limits
 ------------
@@ -494,7 +494,8 @@ Known limits
 - Two surviving mutants change what the ports can see and are listed as misses (run record Surviving mutants of the
   top testbench): mutant 95 of the top's check and mutant 19 of the slice's. Each reorders the retirement of one pair
   of tracker entries in a narrow state, and no run of either testbench sees the few cycles by which an entry comes
-  free late.
+  free late. Both survive again in the mutants checks of the release layout's runs (sign-off, top and sign-off,
+  slice).
 - The pending list of sign-off (``signoff/pending``) is empty, so no check of either level is left open there and
   no row starts with ``tool:``.
 - The memories have no layout in the kit, so both GDS files hold them as empty cells, to be replaced by their own
