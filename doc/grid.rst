@@ -219,4 +219,134 @@ the slices' density, and they set the worst drop of the top.
 Results
 -------
 
-@RESULTS@
+Two analyses give the drop. Sign-off's ir check, on the final layout with the power of a simulated workload, is the
+figure that is signed off. The vectorless estimate (``make ir-erciyes_hn`` and ``make ir-onestorm-erciyes_hn``) loads
+the top with the peak figures above and shows where a busy slice sits worst; it is harder than sign-off, since it
+takes 45 mW a slice against their 31.7 mW and every top input at an activity of 0.2. Each figure is the worst
+instance drop as a share of 0.7 V, on the layout of commit 993ea19 (run record Whole sign-off from a clean
+checkout); slice figures at the top are the drop at that slice's pins. All of them rest on the memories' typical
+views and the specification's macro power, so they are estimates.
+
+The slice's own drop under the slice storm is 0.36% on VDD and 0.35% on VSS against its 0.6% (the slice's whole
+sign-off in the same run); its worst rail, 0.365%, is the slice's share in the sums below. The top's figures come from
+its whole sign-off (even storm) and from ``make signoff``'s second power and drop run (one-slice storm). The two read
+the same to a hundredth of a point: sign-off counts every slice at its own run's power under both, and the worst
+drop lies at the die-to-die buffers, whose load is their Liberty power and the specification's figure; the top's
+own cells differ by under 0.1 mV.
+
+.. list-table:: Sign-off, drop of each level and their sum at peak and at 1.25 times peak
+   :header-rows: 1
+
+   * - place
+     - workload
+     - top's share, VDD / VSS
+     - slice's own, VDD / VSS
+     - sum at peak (limit 2.4%)
+     - sum at 1.25 x peak (limit 3%)
+   * - top cells and die-to-die buffers
+     - even storm (``storm``)
+     - 1.04% / 1.00%
+     - -
+     - 1.04%
+     - 1.30%
+   * - ``u_slice0`` pins
+     - even storm (``storm``)
+     - 0.57% / 0.35%
+     - 0.36% / 0.36%
+     - 0.94%
+     - 1.17%
+   * - ``u_slice1`` pins
+     - even storm (``storm``)
+     - 0.43% / 0.41%
+     - 0.36% / 0.36%
+     - 0.79%
+     - 0.99%
+   * - ``u_slice2`` pins
+     - even storm (``storm``)
+     - 0.52% / 0.34%
+     - 0.36% / 0.36%
+     - 0.89%
+     - 1.11%
+   * - ``u_slice3`` pins
+     - even storm (``storm``)
+     - 0.39% / 0.36%
+     - 0.36% / 0.36%
+     - 0.75%
+     - 0.94%
+   * - top cells and die-to-die buffers
+     - one-slice storm (``onestorm``)
+     - 1.04% / 1.00%
+     - -
+     - 1.04%
+     - 1.30%
+   * - ``u_slice0`` pins
+     - one-slice storm (``onestorm``)
+     - 0.57% / 0.35%
+     - 0.36% / 0.36%
+     - 0.94%
+     - 1.17%
+   * - ``u_slice1`` pins
+     - one-slice storm (``onestorm``)
+     - 0.43% / 0.41%
+     - 0.36% / 0.36%
+     - 0.79%
+     - 0.99%
+   * - ``u_slice2`` pins
+     - one-slice storm (``onestorm``)
+     - 0.52% / 0.34%
+     - 0.36% / 0.36%
+     - 0.89%
+     - 1.11%
+   * - ``u_slice3`` pins
+     - one-slice storm (``onestorm``)
+     - 0.39% / 0.36%
+     - 0.36% / 0.36%
+     - 0.75%
+     - 0.94%
+
+.. list-table:: Estimate, worst drop of each rail (VDD / VSS)
+   :header-rows: 1
+
+   * - load
+     - top cells and die-to-die buffers
+     - ``u_slice0`` pins
+     - ``u_slice1`` pins
+     - ``u_slice2`` pins
+     - ``u_slice3`` pins
+   * - every slice at 45 mW (even storm)
+     - 1.93% / 1.84%
+     - 0.86% / 0.55%
+     - 0.65% / 0.64%
+     - 0.78% / 0.53%
+     - 0.59% / 0.56%
+   * - ``u_slice0`` at 45 mW, the others at 3 mW
+     - 1.86% / 1.72%
+     - 0.82% / 0.52%
+     -
+     -
+     -
+   * - ``u_slice1`` at 45 mW
+     - 1.79% / 1.75%
+     -
+     - 0.62% / 0.61%
+     -
+     -
+   * - ``u_slice2`` at 45 mW
+     - 1.75% / 1.63%
+     -
+     -
+     - 0.74% / 0.50%
+     -
+   * - ``u_slice3`` at 45 mW
+     - 1.75% / 1.63%
+     -
+     -
+     -
+     - 0.56% / 0.52%
+
+``u_slice0`` sits worst on the grid, with 0.82% on VDD at its pins when it alone runs at its peak. A single slice at
+its peak drops its own pins by almost as much as the even storm does (0.82% against 0.86%), so the drop at a slice's
+pins comes mostly from that slice's own current, and the one-slice storm is no harder on the grid than the even one. The worst drop of the
+top lies at the die-to-die buffers (``u_d2d_out.u_rf_hi`` on VDD, ``u_d2d_out.u_rf_lo`` on VSS) in every case. There the
+estimate reads 1.93%, over the top's 1.8%, while sign-off, with the buffers' simulated activity, reads
+1.04% on VDD and 1.00% on VSS. The estimate's margin is therefore not met; the signed-off figure is.

@@ -205,3 +205,21 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - 0
      - 3 router markers, 0 after ECO
      -
+   * - Whole sign-off from a clean checkout
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - 0 (+43.7)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 4,548.7
+   * - Whole sign-off from a clean checkout
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - 0 (+123.3)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 6,403.8

@@ -1,46 +1,54 @@
 # Erciyes-HN
 
-Erciyes-HN is the home-node serializer for one half of a chiplet server processor's mesh. Four slices, each a
-hardened partition placed four times, own a quarter of the line addresses by hash. A slice finds the owner of a line,
-forwards each ownership request to it and records the requester as the next owner at once, so requests to one line form
-a chain of forwards. The top level routes requests from the mesh and the other die to the slices, merges their messages
-onto the snoop, response and die-to-die channels, and holds the register port, the remap table and memory BIST. It is
-built in ASAP7 for 800 MHz with 24 SRAM macros.
+Erciyes-HN is the home-node serializer for one half of a chiplet server processor's mesh. Four slices, one hardened
+partition placed four times, own a quarter of the line addresses each by hash. A slice finds the owner of a line,
+forwards each ownership request to it and records the requester as the next owner at once, so requests to one line
+form a chain of forwards. The top level routes requests from the mesh and the other die to the slices, merges their
+messages onto the snoop, response and die-to-die channels, and holds the register port, the remap table and memory
+BIST behind a TAP. It is built in ASAP7 for 800 MHz with 24 SRAM macros.
 
-![routed top level](runs/erciyes_hn_final.png)
+![routed top level: four slices at the corners, the spine between them](runs/clean_erciyes_hn.png)
 
-The design is **not signed off**. The slice partition passed its whole sign-off (SIGNOFF PASS, `runs/signoff_hn_slice.rst`).
-The top level is routed, and its whole sign-off passed timing, crossings, equivalence, LVS, power and IR drop but
-failed gate simulation, where an assertion in the slice's RTL fired before reset (`runs/signoff_erciyes_hn.rst`).
-The RTL's assertions are now armed only after their unit's own reset, without changing either netlist, and the top's
-gate simulation passes all 24 runs with them in; both whole runs are still to be repeated on the new RTL. Every open
-item is listed in `signoff/pending`. The RTL is frozen at commit 70aeb7f, with the changes after it recorded in
-`runs/gatesim_egress_assertion.rst` and `runs/rtl_assertions_armed.rst`.
+Both levels are **signed off**: `make signoff` on a clean clone of commit 993ea19 gave SIGNOFF PASS at `hn_slice`
+and at `erciyes_hn`, and every check of the project's own passed (`runs/signoff_clean.rst`). `signoff/pending` is
+empty. Release 1.0 is not cut: `signoff run --release` has not been run at either level. The RTL was frozen at commit
+70aeb7f; after it only simulation-only assertions changed, each netlist staying byte-identical
+(`runs/rtl_assertions_armed.rst`). What remains weak is listed at the end of `runs/signoff_clean.rst`.
 
 ## Targets and measured results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, slice | 1.25 ns at SS, 0.63 V, 100 C, 5% OCV, 40 ps setup uncertainty | +45.9 ps setup at SS, routed and extracted | `runs/signoff_hn_slice.rst` |
-| hold, slice | no negative slack at SS and FF, 8 ps uncertainty | +12.2 ps at FF, +23.2 ps at SS | `runs/signoff_hn_slice.rst` |
-| static IR drop, slice | 0.6% of supply at peak | 0.36% (estimate: typical-only macro views) | `runs/signoff_hn_slice.rst` |
-| slice throughput | 980 requests and 980 forwards per 1,000 cycles | 1,000 and 1,000 | slice testbench, `+test=storm` |
-| block throughput | 980 messages per 1,000 cycles on `mreq` and on `dreq` | 1,000 and 1,000 | top testbench, `+test=storm` |
-| request to forward latency | at most 7 cycles | 5 | slice testbench, `+test=latency` |
-| slice size | 25,000 cells planned, ceiling 50,000 | 24,785 at `TRK_DEPTH` 26 | `runs/synth_trk_depth.rst` |
-| top size | 17,000 cells planned, ceiling 34,000 | 21,644 (the merge's registered ready and queues) | `runs/place_trial.rst` |
-| slice utilization | 53% | 52.9% synthesized, 59.0% after scan swap, 61.8% placed | `runs/place_trial.rst` |
-| channel between slices | at most 12 um | 10.8 um | `runs/place_trial.rst` |
-| SLVT share | at most 25% of cells | 4.9% slice, 0.1% top (synthesis) | `runs/place_trial.rst` |
-| core clock, top | as for the slice | setup and hold met at SS and FF in both modes (sign-off slack check) | `runs/signoff_erciyes_hn.rst` |
-| static IR drop, top | 1.8% of supply at peak (2.4% with the slice's share) | 1.06% VDD, 1.13% VSS (estimate: typical-only macro views) | `runs/signoff_erciyes_hn.rst` |
+Figures come from `make signoff` run on a clean clone of commit 993ea19 (run record Whole sign-off from a clean
+checkout, `runs/signoff_clean.rst`), unless the run column names another.
+
+| target (specification) | limit | slice | top | run |
+|---|---|---|---|---|
+| core clock `clk` | 800 MHz (1.25 ns), setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | +43.7 ps | +123.3 ps | whole sign-off, slack |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +22.6 ps SS, +12.9 ps FF | +29.5 ps SS, +5.8 ps FF | whole sign-off, slack |
+| register port `reg_clk`, asynchronous | 50 MHz, crossings by synchronizer | - | met; 9 crossings pass | whole sign-off, slack and crossings |
+| scan shift | 100 MHz in mode `shift` | +6.50 ns setup | +1.01 ns setup | whole sign-off, slack |
+| port budgets | mesh 500 ps, die-to-die 625 ps, register port 10 ns outside | slice budget met, port skew 8.9 ps | port skew 12.1 ps, `clk` insertion 391 ps at SS | whole sign-off, slack and clocks |
+| flat timing across the levels | setup and hold met at SS and FF, both modes | - | {FLAT} | `make flat-timing` |
+| modes, full scan, clock gating | `func` and `shift`; 20 chains; gated registers | 4 chains, 68 clock gates | 4 chains (16 through the slices), 181 clock gates | `make netlist-checks` (scan shift through all 20 chains) |
+| SLVT share | at most 25% of cells | 0.4% of 29,777 | 0.7% of 157,756 (block with four slices) | `make targets` |
+| utilization | 53% of the slice's rows | 52.6% at the floorplan (55.1% placed, 59.5% routed) | - | `make targets`, run record Outline at 53% |
+| outline | goals: slice 11,450 to 11,950 um2, top 60,300 to 63,400 um2 | 107.568 x 108.000 um, 11,617 um2 | 271.296 x 226.800 um, 61,530 um2 (1.20 to 1) | whole sign-off, goals |
+| channel between slices | at most 12 um | - | 10.8 um | `make targets` |
+| static drop, each level | slice 0.6%, top 1.8% at peak | 0.36% VDD, 0.35% VSS | 1.04% VDD, 1.00% VSS (both storms) | whole sign-off, ir; grid plan |
+| static drop, levels added | 2.4% at peak, 3% at 1.25 x peak | - | worst 1.04% at peak, 1.30% at 1.25 x peak (top cells); at slice pins 0.94% and 1.17% (`u_slice0`, VDD) | `make ir-budget`, both storms |
+| request to forward latency | at most 7 cycles | 5 cycles | - | slice bench, `latency` |
+| rates | one request and one forward a cycle a slice; one request a cycle on each request port | 1,000 and 1,000 per 1,000 cycles | `mreq` and `dreq` 1,000 per 1,000 cycles | benches, `storm` |
+| power at peak | - (grid plan estimate 222 mW) | 31.7 mW | 154.5 mW, each slice at its own 31.7 mW | whole sign-off, power |
+| cells | about 25,000 a slice and 17,000 at the top, 117,000 placed | 24,545 synthesized, 29,777 placed | 21,689 synthesized, 38,648 placed (port and hold buffers into the slices); 157,756 placed in all | whole sign-off, size and placement |
+| macros | 24 SRAMs | 4 owner banks, 1 chain table | 4 die-to-die buffers; 24 in all | whole sign-off, macros |
+| memory test | all 24 macros through the TAP on the final netlist | - | 28 of 28 runs, 2,567 `clk` cycles | `make mbist-final` |
+| DRC, LVS | no class of error beyond a stock block's | pass | pass | whole sign-off, drc and lvs |
 
 ## Building
 
 ```
 make              # both levels from synthesis to routed GDS, the slice's views between them
-make signoff      # the whole sign-off of each level, then the project's own netlist, timing and drop checks
-make handoff      # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff
+make signoff      # whole sign-off of each level, the top's drop under the one-slice storm, then the own checks
+make handoff      # hand-off views of both levels in build/handoff, with a manifest
 make model        # protocol and pipeline models (outside CI)
 make test         # the checks that CI runs
 ```
@@ -49,19 +57,27 @@ make test         # the checks that CI runs
 inputs changes. The tools that each step needs, their versions and the make include that calls them are described in
 `tools/README.rst`. The project also needs the installed `signoff` command, which is its sign-off.
 
+`make handoff` writes, for `erciyes_hn` (the block that the die integrates) and for `hn_slice`: the GDS, the LEF
+abstract, Liberty at the slow, fast and typical corners (each written in a session of its own), the final netlist,
+SPEF at each corner, the SDC of the `func` and `shift` modes, and `MANIFEST.txt` with corners, conditions, checksums
+and the commit. None of them is committed.
+
 ## Tests
 
 `make test` is the test command, and `.ci/run` installs what it uses and calls it. It runs the slice and top
-testbenches through sign-off's lock, design and bench checks, places the slice, proves the placed netlist equal to the
-RTL, runs the early sign-off on both levels, and holds the placed slice to the floorplan and scan targets. It ends with
-one line giving the number of checks passed and failed.
+testbenches through sign-off's lock, design, bench, mutants and coverage checks, places the slice, proves the placed
+netlist equal to the RTL, runs the early sign-off on both levels, and holds the slice's floorplan and placement to
+the floorplan and scan targets. The checks run side by side (`runs/ci_time.rst`), and the run ends with one line
+giving the number of checks passed and failed.
 
 ## Documents
 
 | document | content |
 |---|---|
 | `doc/spec.rst` | the specification: units, pipeline, clocks, resets, floorplan, grid, derivation of sizes |
-| `doc/interface.rst` | ports, messages, protocol, ordering, credit links, resets, registers, TAP and scan |
+| `doc/interface.rst` | ports, messages, protocol, ordering, credit links, resets, registers, TAP, memory test and scan |
+| `doc/grid.rst` | the power grid plan: straps, bumps and the drop of each level under both storms |
+| `doc/integration.rst` | notes for placing the block on the die: outline, pins, supply, clocks, resets, test, views |
 | `doc/design_review.rst` | review findings with their fixes and covering runs |
 | `doc/model.rst` | the protocol and pipeline models and their results |
 | `runs/` | the table of runs and a record of each run that decided something |
