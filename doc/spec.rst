@@ -443,7 +443,10 @@ Verification
 
 The RTL is frozen at commit 70aeb7f, once both testbenches covered more than 90% of the lines and branches (slice
 100% and 100%, top 99.5% and 98.9%). A later change to the RTL needs a reason from a report, a review finding or a
-failing test, recorded in a run record.
+failing test, recorded in a run record. Since the freeze only simulation-only assertions have changed: the egress
+unit's and the merge's are armed once their unit's reset has been asserted and released, and index assertions guard
+the two array reads that the equivalence job takes as don't-care beyond their depth. Both netlists stayed
+byte-identical (run record RTL assertions armed after reset).
 
 The ownership protocol and the slice pipeline are model-checked at the smallest sizes at which requests collide
 (Erciyes-HN protocol models). The models settled four rules that this plan and the interface now state: a miss into
