@@ -4,12 +4,14 @@ Whole sign-off from a clean checkout
 ``make signoff PNR_THREADS=8 SIGNOFF_WHOLE_JOBS=8`` ran on a fresh clone of commit 993ea19 with an empty ``build/``.
 It synthesized and laid out both levels (layout about 10 minutes), ran the whole sign-off of ``hn_slice`` and then of
 ``erciyes_hn``, ran the top's power and drop again with the one-slice storm, and then the project's own checks. Its
-wall time was {WALL} minutes, {WALL_NOTE}. The clone stood where no locked limits lie beside it, so sign-off's lock
+wall time was 159 minutes, of which the whole runs took 26 minutes (slice) and 75 minutes (top, drc and mutants the longest), the one-slice storm power and drop run 18 minutes, beside other runs on the machine. The clone stood where no locked limits lie beside it, so sign-off's lock
 check was not applicable there; CI compares the lock on every landing.
 
 ::
 
-{VERDICTS}
+   SIGNOFF PASS hn_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS erciyes_hn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PARTIAL erciyes_hn (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
 Slice
 -----
@@ -63,7 +65,31 @@ Own checks
 
 ::
 
-{OWN_LINES}
+   scan-sim-hn_slice    pass     4 s
+   scan-sim-erciyes_hn  pass     9 s
+   xprop                pass     9 s
+   mbist-netlist        pass    92 s
+   scan-sim-broken      pass     4 s
+   xprop-broken         pass     4 s
+   mbist-broken         pass     6 s
+   mbist-netlist: 0 of 28 runs failed
+   compare: func SS setup PASS flat 44.6 ps, across slice edges 135.5 ps, top alone 123.3 ps
+   compare: func SS hold PASS flat 29.5 ps, across slice edges 43.0 ps, top alone 29.5 ps
+   compare: func FF hold PASS flat 5.8 ps, across slice edges 18.5 ps, top alone 5.8 ps
+   compare: shift SS setup PASS flat 1014.4 ps, across slice edges 6979.4 ps, top alone 1014.4 ps
+   compare: shift SS hold PASS flat 29.5 ps, across slice edges 43.0 ps, top alone 29.5 ps
+   compare: shift FF hold PASS flat 5.8 ps, across slice edges 18.5 ps, top alone 5.8 ps
+   PASS slvt_share hn_slice: 0.4% of 29777 cells (RVT 28408, LVT 1260, SLVT 109), at most 25%
+   PASS slvt_share erciyes_hn: 0.7% of 157756 cells (RVT 149298, LVT 7276, SLVT 1182), at most 25%
+   PASS slice_utilization: floorplan 52.6% of 7639 um2 of rows (53.4% with taps), 53% within 1 point; placed 55.1%, routed 59.5%
+   PASS channel_width: north-south channels 10.80 um (west) and 10.80 um (east), at most 12 um
+   PASS channel_width: north-south channels 10.80 and 10.80 um, at most 12.0
+   limit 2.4% at peak, 3.0% at 1.25 x peak: PASS
+   PASS hn_slice floorplan: 0 checks failed
+   PASS hn_slice place: 0 checks failed
+   PASS erciyes_hn place: 0 checks failed
+   make signoff: 159 minutes, commit 993ea19
+   make signoff: every step passed
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,7 @@ checkout, `runs/signoff_clean.rst`), unless the run column names another.
 | register port `reg_clk`, asynchronous | 50 MHz, crossings by synchronizer | - | met; 9 crossings pass | whole sign-off, slack and crossings |
 | scan shift | 100 MHz in mode `shift` | +6.50 ns setup | +1.01 ns setup | whole sign-off, slack |
 | port budgets | mesh 500 ps, die-to-die 625 ps, register port 10 ns outside | slice budget met, port skew 8.9 ps | port skew 12.1 ps, `clk` insertion 391 ps at SS | whole sign-off, slack and clocks |
-| flat timing across the levels | setup and hold met at SS and FF, both modes | - | {FLAT} | `make flat-timing` |
+| flat timing across the levels | setup and hold met at SS and FF, both modes | - | met: setup +44.6 ps SS, hold +29.5 ps SS and +5.8 ps FF in `func`; shift met | `make flat-timing` |
 | modes, full scan, clock gating | `func` and `shift`; 20 chains; gated registers | 4 chains, 68 clock gates | 4 chains (16 through the slices), 181 clock gates | `make netlist-checks` (scan shift through all 20 chains) |
 | SLVT share | at most 25% of cells | 0.4% of 29,777 | 0.7% of 157,756 (block with four slices) | `make targets` |
 | utilization | 53% of the slice's rows | 52.6% at the floorplan (55.1% placed, 59.5% routed) | - | `make targets`, run record Outline at 53% |
