@@ -1,4 +1,42 @@
 name,figure,value
+erciyes_hn,bench_ack_alternation0_dreq,300
+erciyes_hn,bench_ack_alternation1_dreq,300
+erciyes_hn,bench_ack_alternation2_dreq,300
+erciyes_hn,bench_ack_alternation3_dreq,300
+erciyes_hn,bench_cycles,7400
+erciyes_hn,bench_dreq_per_kcycle,1000
+erciyes_hn,bench_drsp_hold_mreq_per_kcycle,1000
+erciyes_hn,bench_evicting_line_retries,24
+erciyes_hn,bench_fill_chain_retries,24
+erciyes_hn,bench_fill_tracker_retries,1901
+erciyes_hn,bench_heavy_evictions,109
+erciyes_hn,bench_heavy_retries,3954
+erciyes_hn,bench_mreq_per_kcycle,1000
+erciyes_hn,bench_onestorm_dreq_per_kcycle,607
+erciyes_hn,bench_onestorm_mreq_per_kcycle,589
+erciyes_hn,bench_onestorm_retries,2105
+erciyes_hn,bench_random_evictions,114
+erciyes_hn,bench_random_forwards,1493
+erciyes_hn,bench_random_retries,1800
+erciyes_hn,bench_retry_total,144
+erciyes_hn,bench_retry_worst,144
+erciyes_hn,bench_storm_from_ns,3994
+erciyes_hn,bench_storm_retries,0
+erciyes_hn,bench_storm_to_ns,6494
+erciyes_hn,bench_up_after_reset_cycles,264
+erciyes_hn,cell_area_um2,6403.84
+erciyes_hn,core_area_um2,11778.2
+erciyes_hn,die_area_um2,61529.9
+erciyes_hn,excepted_endpoints,456
+erciyes_hn,exceptions,28
+erciyes_hn,hold_slack_ns,0.005819
+erciyes_hn,max_delays_ns,1.25
+erciyes_hn,period_ns,1.25
+erciyes_hn,power_mw,154.517
+erciyes_hn,setup_slack_ns,0.123293
+erciyes_hn,synth_cells,21689
+erciyes_hn,timed_endpoints,42021
+erciyes_hn,wire_length_um,296423
 hn_slice,bench_credit_blocked0_req_per_kcycle,996
 hn_slice,bench_credit_blocked1_req_per_kcycle,996
 hn_slice,bench_credit_blocked2_req_per_kcycle,996
@@ -10,15 +48,15 @@ hn_slice,bench_hotline_outstanding_peak,16
 hn_slice,bench_req_per_kcycle,1000
 hn_slice,bench_retry_worst,8
 hn_slice,bench_storm_inflight_peak,21
-hn_slice,cell_area_um2,4580.88
-hn_slice,core_area_um2,10827.2
-hn_slice,die_area_um2,10883.9
+hn_slice,cell_area_um2,4548.73
+hn_slice,core_area_um2,11559.3
+hn_slice,die_area_um2,11617.3
 hn_slice,excepted_endpoints,0
 hn_slice,exceptions,4
-hn_slice,hold_slack_ns,0.012219
+hn_slice,hold_slack_ns,0.012916
 hn_slice,period_ns,1.25
-hn_slice,power_mw,31.7181
-hn_slice,setup_slack_ns,0.045885
+hn_slice,power_mw,31.6965
+hn_slice,setup_slack_ns,0.043729
 hn_slice,synth_cells,24545
 hn_slice,timed_endpoints,23174
-hn_slice,wire_length_um,231285
+hn_slice,wire_length_um,211659
