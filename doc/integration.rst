@@ -8,7 +8,9 @@ tested through its scan chains and its TAP. This document gives what the die's f
 sequence and test program must provide. The ports, messages and registers are specified in the interface document
 (Erciyes-HN interface) and the design in the specification (Erciyes-HN specification).
 
-The figures are those of the release layout, which ``make signoff`` built from a clean checkout of commit 993ea19,
+Release 1.0 is the commit tagged ``v1.0``; the README names it and the run record of its release runs. The inputs
+of its layout stages are those of commit 993ea19, and the commits between them change documents and run records
+only. The figures are those of that layout, which ``make signoff`` built from a clean checkout of commit 993ea19,
 and each names the run or file that gave it. "Sign-off, slice" and "sign-off, top" are the whole sign-off runs of
 that build (``signoff run signoff/LEVEL.toml``, run record Whole sign-off from a clean checkout), and "sign-off,
 one-slice storm" is the top's power and drop run on the ``onestorm`` workload that ``make signoff`` adds. "Flow,
@@ -488,7 +490,15 @@ Known limits
   for the even storm only, and traffic whose lines all hash to one slice gets about 600.
 - The top has 38,648 cells of its own after layout (flow, top), against the 17,000 that the specification plans.
   Synthesis gives 21,697 (``build/erciyes_hn/synth/reports/counts.txt``), and most of the rest are hold buffers,
-  buffers at the ports and buffers for slew on the nets into and over the slices, which layout adds. Sign-off's size
+  buffers at the ports and buffers for slew on the nets into and over the slices, which layout adds. By kind
+  (``make cell-kinds`` on the final layout of the same build): 7,930 hold buffers, 4,603 slew and load buffers,
+  2,136 rebuffers, 764 clock buffers, 516 port buffers, 325 wire-length buffers and 56 gates remapped by repair,
+  besides 566 taps and 2,228 row end caps that the count leaves out. 6,349 of the hold buffers lie on scan links
+  from one register to the next scan flop's SI, 674 in front of the register files' pins, 434 between input port
+  buffers and registers and 158 between the slices' outputs and the top's registers.
+- The scan load time is set by the top's three ``clk`` chains of 3,251, 3,251 and 3,252 flops, while the slices'
+  sixteen hold 1,382 or 1,383 each (``make scan-sim-erciyes_hn``). A load takes 3,252 shift cycles; the 31,874
+  ``clk`` scan flops on nineteen balanced chains would take 1,678, about half as many. Sign-off's size
   check counts the synthesized cells without buffers and ties, 21,683 against the 34,000 of its limits (sign-off,
   top).
 - Two surviving mutants change what the ports can see and are listed as misses (run record Surviving mutants of the
