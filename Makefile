@@ -118,7 +118,7 @@ ci-floorplan-hn_slice: check-floorplan-hn_slice
 ci-floorplan-rejects: check-floorplan-rejects
 
 # the final layouts' cells by kind, and where the hold buffers sit (read from each level's final DEF)
-CELL_KINDS_LEFS := $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(FLAT_KIT)/lef/$(macro).lef) \
+CELL_KINDS_LEFS := $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(FLAT_KIT)/lef/$(macro).lef) \
   build/hn_slice/views/hn_slice.lef
 .PHONY: cell-kinds
 cell-kinds: scripts/cell_kinds.py
