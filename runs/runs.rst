@@ -223,3 +223,21 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - 0
      - 0
      - 6,403.8
+   * - Release 1.0
+     - slice
+     - release run, SIGNOFF PASS
+     - 0 (+43.7)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 4,548.7
+   * - Release 1.0
+     - top
+     - release run, SIGNOFF PASS
+     - 0 (+123.3)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 6,403.8

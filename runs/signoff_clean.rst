@@ -134,7 +134,8 @@ Own checks
 The pictures ``clean_erciyes_hn.png`` and ``clean_hn_slice.png`` are reduced copies of this run's final-stage
 pictures.
 
-Not run here: ``signoff run --release`` at either level, so release 1.0 is not cut.
+Not run here: ``signoff run --release`` at either level. The release runs came later, on a clean build of commit
+8ebf3bd with the same layout (run record Release 1.0).
 
 Weaknesses that stay:
 

@@ -9,16 +9,20 @@ BIST behind a TAP. It is built in ASAP7 for 800 MHz with 24 SRAM macros.
 
 ![routed top level: four slices at the corners, the spine between them](runs/clean_erciyes_hn.png)
 
-Both levels are **signed off**: `make signoff` on a clean clone of commit 993ea19 gave SIGNOFF PASS at `hn_slice`
-and at `erciyes_hn`, and every check of the project's own passed (`runs/signoff_clean.rst`). `signoff/pending` is
-empty. Release 1.0 is not cut: `signoff run --release` has not been run at either level. The RTL was frozen at commit
-70aeb7f; after it only simulation-only assertions changed, each netlist staying byte-identical
-(`runs/rtl_assertions_armed.rst`). What remains weak is listed at the end of `runs/signoff_clean.rst`.
+Both levels are **signed off**, and **release 1.0 is cut**: it is commit 8ebf3bd, tagged `v1.0`. On a clean build
+of that commit, `signoff run --release` gave SIGNOFF PASS at `hn_slice` and at `erciyes_hn`, with the lock of the
+specification's limits passing, and every check of the project's own passed on the same build (run record Release
+1.0, `runs/release.rst`). The commit that records the release differs from 8ebf3bd only in `README.md` and `runs/`.
+`signoff/pending` is empty. The RTL was frozen at commit 70aeb7f; after it only simulation-only assertions changed,
+each netlist staying byte-identical (`runs/rtl_assertions_armed.rst`). What remains weak is listed at the end of
+`runs/signoff_clean.rst` and in the integration notes, section Known limits.
 
 ## Targets and measured results
 
-Figures come from `make signoff` run on a clean clone of commit 993ea19 (run record Whole sign-off from a clean
-checkout, `runs/signoff_clean.rst`), unless the run column names another.
+Figures come from the clean build of release 1.0 (commit 8ebf3bd): its release runs and its own checks (run record
+Release 1.0). Its layout is byte-identical to the one that `make signoff` built from a clean clone of commit 993ea19
+(run record Whole sign-off from a clean checkout), and every figure below is the same in both runs. In the run
+column, "whole sign-off" is the level's release run, which runs every check.
 
 | target (specification) | limit | slice | top | run |
 |---|---|---|---|---|
@@ -49,6 +53,7 @@ checkout, `runs/signoff_clean.rst`), unless the run column names another.
 make              # both levels from synthesis to routed GDS, the slice's views between them
 make signoff      # whole sign-off of each level, the top's drop under the one-slice storm, then the own checks
 make handoff      # hand-off views of both levels in build/handoff, with a manifest
+make cell-kinds   # the final layouts' cells by kind, and where the hold buffers sit
 make model        # protocol and pipeline models (outside CI)
 make test         # the checks that CI runs
 ```
