@@ -49,3 +49,10 @@ check-ir-budget-rejects:
 	  > build/ir_budget_rejects.txt; status=$$?; cat build/ir_budget_rejects.txt; \
 	if [ $$status -ne 2 ] || ! grep -q '^ERROR .*VDD.voltage.csv line 4' build/ir_budget_rejects.txt; then \
 	  echo "ir_budget.py passed an unreadable voltage file"; exit 1; fi
+
+# the top's segments behind the slices' chains take their lengths from the chains that the slice's clock stage
+# wrote (scan_chains -report)
+build/hn_slice/cts/reports/scan_chains.txt: build/hn_slice/cts/hn_slice.odb
+	@test -f $@ || { echo "the slice's clock stage wrote no $@"; exit 1; }
+
+build/erciyes_hn/place/erciyes_hn.odb build/erciyes_hn/cts/erciyes_hn.odb: build/hn_slice/cts/reports/scan_chains.txt
