@@ -433,10 +433,27 @@ slice storm's activity (one ``ACQ`` a cycle into one slice), and the top's with 
 Test
 ----
 
-Every flop except the TAP's is a mux-D scan flop. Each slice has four chains and the top four more, each chain in one
-clock domain and stitched by placement; no chain ends on the first stage of a synchronizer. The scan ports exist in the
-RTL at both levels. Clock gates are the library's integrated clock gates, enabled for test by ``scan_en`` through one
-wrapper. Memory BIST covers all 24 macros and is run through the TAP on the final netlist.
+Every flop except the TAP's is a mux-D scan flop. The scan ports exist in the RTL at both levels: four chains at
+the slice and twenty at the top, where chains 4 s to 4 s + 3 enter slice s by its four ``scan_in`` pins. Each chain
+stays in one clock domain, and no chain ends on the first stage of a synchronizer. Clock gates are the library's
+integrated clock gates, enabled for test by ``scan_en`` through one wrapper. Memory BIST covers all 24 macros and is
+run through the TAP on the final netlist.
+
+Chains are stitched by the layout flow, not in the RTL. Each clock's scan flops are listed in the order of a walk
+down its clock tree, nearest first from where the walk stands, and a chain is a run of that list. Neighbours on a
+chain then share a leaf of the tree wherever one leaf holds both, and their clock paths part low in the tree where
+it does not. A shift link is a flop's inverted output wired to the next flop's scan input, so its hold margin at
+the fast corner is the clock-to-output delay less the part of the two clock paths that is not shared, derated by
+5% each way. Between leaves of one clock gate that part is small. Across gate branches it costs a hold buffer, and
+the order keeps such links to a few a chain. The chains are stitched once after global placement, when the walk keeps
+each clock gate's flops together in order of place, and again once the tree is built, before hold repair.
+
+At the top, chains 0 to 15 leave their slice by its ``scan_out`` pin and pass a segment of the top's ``clk`` flops
+before they reach the top's ``scan_out``. The segments are sized so that the nineteen ``clk`` chains hold the same
+number of flops to within one, and the longest chain, which sets the scan load time, holds at most 1,750 flops.
+Chains 16, 17 and 19 hold the rest of the top's ``clk`` flops, and chain 18 the 38 ``reg_clk`` flops. The link from
+a slice's last flop to the first flop of its segment crosses from the slice's own tree to the top's, and hold repair
+at the top mends it where it needs delay. No lock-up latch is used, because every link stays within one clock.
 
 Verification
 ------------

@@ -1,4 +1,4 @@
-# floorplan and scan targets of each placed level
+# floorplan and scan targets of each placed level; the top counts the chains of the slice that it is built on
 .PHONY: check-floorplan-hn_slice check-floorplan-erciyes_hn check-floorplan-rejects
 
 check-floorplan-hn_slice: build/hn_slice/place/hn_slice.odb
@@ -10,7 +10,8 @@ check-floorplan-hn_slice: build/hn_slice/place/hn_slice.odb
 check-floorplan-erciyes_hn: build/erciyes_hn/place/erciyes_hn.odb
 	$(PYTHON) scripts/check_floorplan.py --level erciyes_hn --stage place \
 	  --def build/erciyes_hn/place/erciyes_hn.def --setup flow/erciyes_hn/setup.tcl \
-	  --south-pins build/erciyes_hn/floorplan/south_pins.txt
+	  --south-pins build/erciyes_hn/floorplan/south_pins.txt \
+	  --block-def build/hn_slice/final/hn_slice.def --block-setup flow/hn_slice/setup.tcl
 
 # the check itself: slice settings that route on M7 must fail it
 check-floorplan-rejects: build/hn_slice/place/hn_slice.odb

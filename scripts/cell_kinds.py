@@ -276,6 +276,44 @@ def main():
     for (s, e), n in pairs.most_common(12):
         print(f"    {s:16s} -> {e:30s} {n:6d}")
 
+    # repair buffers besides hold buffers, by the driver of the tree that they stand in
+    repair_kinds = ("slew and load buffers", "rebuffers", "wire-length buffers")
+
+    def is_repair(inst):
+        return inst in comps and kind_of(inst, comps[inst]) in repair_kinds + ("hold buffers",)
+
+    def tree_driver(inst, depth=0):
+        net = pin_net.get((inst, "A"))
+        if net is None or depth > 64:
+            return "undriven"
+        for i, p in nets.get(net, []):
+            if i == "PIN":
+                if not any(j != "PIN" and is_output(j, q) for j, q in nets[net]):
+                    return "port " + re.sub(r"\[\d+\]$", "", p)
+                continue
+            if i != inst and is_output(i, p):
+                if is_repair(i) and comps[i].startswith(("BUF", "INV", "HB")):
+                    return tree_driver(i, depth + 1)
+                kind = end_kind(i, p, driven=False)
+                if kind == "port buffer":
+                    port_net = pin_net.get((i, "A"))
+                    names = [q for j, q in nets.get(port_net, []) if j == "PIN"]
+                    return "port " + re.sub(r"\[\d+\]$", "", names[0]) if names else "port buffer"
+                return kind
+        return "undriven"
+
+    by_driver = collections.defaultdict(collections.Counter)
+    for inst, master in comps.items():
+        kind = kind_of(inst, master)
+        if kind in repair_kinds and not master.startswith(FILL) and master not in lef_dirs:
+            by_driver[kind][tree_driver(inst)] += 1
+    for kind in repair_kinds:
+        if not by_driver[kind]:
+            continue
+        print(f"\n{kind}: {sum(by_driver[kind].values())}, by the driver of their tree")
+        for driver, n in by_driver[kind].most_common(8):
+            print(f"    {driver:40s} {n:6d}")
+
 
 if __name__ == "__main__":
     main()

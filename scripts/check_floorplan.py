@@ -25,8 +25,12 @@ UTILIZATION = {
 MAX_LAYER = {SLICE: "M6", TOP: "M7"}
 MAX_CHANNEL_UM = 12.0
 MIN_ROW_UM = 14.0
-SCAN_CHAINS = {SLICE: [0, 1, 2, 3], TOP: [16, 17, 18, 19]}
+# Scan: the slice's four chains; at the top, chains 0 to 15 run through a slice's chain and then a segment of the
+# top's clk flops, 16, 17 and 19 hold the rest of clk and 18 the reg_clk flops. No chain holds more than
+# MAX_CHAIN_FLOPS flops, slice and top together, when the slice's chains are known.
+SCAN_CHAINS = {SLICE: [0, 1, 2, 3], TOP: list(range(20))}
 SLICE_CHAINS_AT_TOP = range(16)
+MAX_CHAIN_FLOPS = 1750
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -82,10 +86,18 @@ def read_lefs(paths):
             kind = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
             if size is None or kind is None:
                 raise InputError(f"lef: {path}: macro {block.group(1)} without SIZE or CLASS")
+            # pins by line, since a bus pin's name (scan_out[0]) is no pattern
             pins = {}
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
-                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
-                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            pin = None
+            for line in body.splitlines():
+                words = line.split()
+                if len(words) >= 2 and words[0] == "PIN" and pin is None:
+                    pin = words[1]
+                    pins[pin] = "INOUT"
+                elif pin is not None and len(words) >= 2 and words[0] == "DIRECTION":
+                    pins[pin] = words[1].rstrip(";")
+                elif pin is not None and words[:2] == ["END", pin]:
+                    pin = None
             masters[block.group(1)] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
@@ -328,7 +340,7 @@ def check_slice(report, settings, design, masters, stage):
         check_chains(report, design, masters, SCAN_CHAINS[SLICE], {})
 
 
-def check_top(report, settings, design, masters, stage, south_order):
+def check_top(report, settings, design, masters, stage, south_order, block_lengths=None):
     pins = design["pins"]
     unplaced = [name for name, pin in pins.items() if pin["x"] is None]
     report.line(not unplaced, "pins_placed", f"{len(pins)} signal pins, {len(unplaced)} unplaced {unplaced[:5]}")
@@ -380,35 +392,42 @@ def check_top(report, settings, design, masters, stage, south_order):
                 f"{len(buffers)} die-to-die buffer macros, {len(in_spine)} outside the spine, {len(south_half)} in its south half")
 
     if stage == "place":
-        check_chains(report, design, masters, SCAN_CHAINS[TOP], {"slices": slices})
+        check_chains(report, design, masters, SCAN_CHAINS[TOP], {"slices": set(slices), "block_lengths": block_lengths})
 
 
-# scan: each chain from scan_in[i] to scan_out[i], through scan flops (SI to QN) and any buffers or inverters
-def check_chains(report, design, masters, chains, options):
+# scan: each chain from scan_in[i] to scan_out[i], through scan flops (SI to QN) and any buffers or inverters; at
+# the top, chains 0 to 15 leave a slice by its scan_out[j], which they reach from scan_in[i] by its scan_in[j]
+def trace_chains(design, masters, chains, slices):
     drivers = {}
-    loads = {}
     for net, terminals in design["nets"].items():
         for inst, pin in terminals:
             if inst == "PIN":
-                direction = design["pins"].get(pin, {}).get("direction")
-                if direction == "INPUT":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
                     drivers[net] = ("PIN", pin)
-                else:
-                    loads.setdefault(net, []).append(("PIN", pin))
                 continue
             master = masters[design["components"][inst]["master"]]
             if master["pins"].get(pin) == "OUTPUT":
                 drivers[net] = (inst, pin)
-            else:
-                loads.setdefault(net, []).append((inst, pin))
     net_of = {}
     for net, terminals in design["nets"].items():
         for terminal in terminals:
             net_of[terminal] = net
 
+    # the slice pin that a port's net reaches, past port buffers and repair's buffers and inverters
+    def reached_pin(net, depth=0):
+        for inst, pin in design["nets"].get(net, []):
+            if inst in slices:
+                return inst, pin
+            if inst != "PIN" and depth < 8 and re.match(r"(BUF|HB|INV)", design["components"][inst]["master"]) and pin == "A":
+                found = reached_pin(net_of.get((inst, "Y")), depth + 1)
+                if found:
+                    return found
+        return None
+
     scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
     seen = set()
     lengths = {}
+    lanes = {}
     faults = []
     for index in chains:
         port = f"scan_out[{index}]"
@@ -425,6 +444,8 @@ def check_chains(report, design, masters, chains, options):
             if inst == "PIN":
                 if pin != f"scan_in[{index}]":
                     faults.append(f"chain {index} starts at {pin}")
+                elif index in SLICE_CHAINS_AT_TOP and slices:
+                    faults.append(f"chain {index} passes no slice")
                 break
             master = design["components"][inst]["master"]
             if inst in scan_flops and pin == "QN":
@@ -436,6 +457,13 @@ def check_chains(report, design, masters, chains, options):
                 net = net_of.get((inst, "SI"))
             elif re.match(r"(BUF|INV|HB)", master) and "A" in masters[master]["pins"]:
                 net = net_of.get((inst, "A"))
+            elif inst in slices and index in SLICE_CHAINS_AT_TOP and re.fullmatch(r"scan_out\[(\d+)\]", pin):
+                lane = int(re.fullmatch(r"scan_out\[(\d+)\]", pin).group(1))
+                entry = reached_pin(net_of.get(("PIN", f"scan_in[{index}]")))
+                if entry != (inst, f"scan_in[{lane}]"):
+                    faults.append(f"chain {index} leaves {inst} by {pin} but scan_in[{index}] reaches {entry}")
+                lanes[index] = lane
+                break
             else:
                 faults.append(f"chain {index} passes {inst} ({master}) pin {pin}")
                 break
@@ -443,27 +471,40 @@ def check_chains(report, design, masters, chains, options):
             faults.append(f"chain {index}: no path from {port}")
         lengths[index] = length
     left = sorted(scan_flops - seen)
-    detail = ", ".join(f"{index}: {lengths[index]}" for index in chains)
-    report.line(not faults and not left and all(lengths[index] > 0 for index in chains), "scan_chains",
-                f"flops per chain {detail}; {len(left)} scan flops on no chain {left[:3]}; {faults[:3]}")
-    if "slices" in options:
-        # the port's net reaches a slice pin, past port buffers
-        def reaches_slice(net, depth=0):
-            for inst, pin in design["nets"].get(net, []):
-                if inst in options["slices"]:
-                    return True
-                if inst != "PIN" and depth < 4 and re.match(r"(BUF|HB)", design["components"][inst]["master"]):
-                    other = "Y" if pin == "A" else "A"
-                    if reaches_slice(net_of.get((inst, other)), depth + 1):
-                        return True
-            return False
+    return lengths, lanes, faults, left
 
-        unhooked = []
-        for index in SLICE_CHAINS_AT_TOP:
-            for port in (f"scan_in[{index}]", f"scan_out[{index}]"):
-                if not reaches_slice(net_of.get(("PIN", port))):
-                    unhooked.append(port)
-        report.line(not unhooked, "slice_chains", f"chains 0 to 15 pass the slices: {len(unhooked)} ports without a slice {unhooked[:4]}")
+
+def check_chains(report, design, masters, chains, options):
+    slices = options.get("slices", set())
+    lengths, lanes, faults, left = trace_chains(design, masters, chains, slices)
+    detail = ", ".join(f"{index}: {lengths[index]}" for index in chains)
+    joined = [index for index in chains if index in lanes]
+    own_ok = all(lengths[index] > 0 for index in chains if index not in lanes)
+    report.line(not faults and not left and own_ok, "scan_chains",
+                f"flops per chain on this level {detail}; {len(left)} scan flops on no chain {left[:3]}; {faults[:3]}")
+    if slices:
+        report.line(len(joined) == len(SLICE_CHAINS_AT_TOP), "slice_chains",
+                    f"chains 0 to 15 pass a slice: {len(joined)} do")
+    block = options.get("block_lengths")
+    if slices and block is None:
+        print("NOTE scan_length: the slice's chains were not given (--block-def), so whole chains are not counted")
+        return
+    totals = {index: lengths[index] + (block.get(lanes[index], 0) if index in lanes else 0) for index in chains}
+    longest = max(totals, key=lambda index: totals[index])
+    report.line(totals[longest] <= MAX_CHAIN_FLOPS, "scan_length",
+                f"longest chain {longest} with {totals[longest]} flops, at most {MAX_CHAIN_FLOPS}; "
+                f"whole chains {', '.join(f'{index}: {totals[index]}' for index in chains)}")
+
+
+def block_chain_lengths(def_file, setup, platform):
+    """flops on each of the slice's chains, traced in its DEF"""
+    settings = read_settings(setup)
+    masters = read_lefs(lef_files(settings, platform))
+    design = read_def(def_file)
+    lengths, lanes, faults, left = trace_chains(design, masters, SCAN_CHAINS[SLICE], set())
+    if faults or left:
+        raise InputError(f"the slice's chains in {def_file} can't be traced: {faults[:2]} {left[:2]}")
+    return lengths
 
 
 def main():
@@ -473,6 +514,8 @@ def main():
     parser.add_argument("--setup", required=True, help="the level's settings, flow/LEVEL/setup.tcl")
     parser.add_argument("--stage", required=True, choices=["floorplan", "place"], help="chains are stitched from place on")
     parser.add_argument("--south-pins", help="generated south pin order (top level)")
+    parser.add_argument("--block-def", help="the slice's DEF, whose chains count into the top's (top level)")
+    parser.add_argument("--block-setup", default="flow/hn_slice/setup.tcl", help="the slice's settings, for --block-def")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
     args = parser.parse_args()
 
@@ -495,7 +538,10 @@ def main():
                 order = [line.strip() for line in open(args.south_pins) if line.strip()]
             except OSError as error:
                 raise InputError(f"south pins: {error}")
-            check_top(report, settings, design, masters, args.stage, order)
+            block_lengths = None
+            if args.block_def:
+                block_lengths = block_chain_lengths(args.block_def, args.block_setup, args.platform)
+            check_top(report, settings, design, masters, args.stage, order, block_lengths)
         if args.stage == "floorplan":
             print("NOTE scan_chains: not stitched before placement, so not checked at this stage")
     except InputError as error:

@@ -3,6 +3,7 @@ source flow/lib/stage.tcl
 source flow/lib/reports.tcl
 source flow/lib/clock.tcl
 source flow/lib/timing.tcl
+source flow/lib/scan.tcl
 source flow/erciyes_hn/slices.tcl
 load_setup erciyes_hn
 
@@ -27,6 +28,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffer -max_s
 attach_macro_clocks $buffer_clocks
 detailed_placement
 
+# the chains again, in the order of the tree: a link then joins two flops of one leaf wherever it can, and else
+# two whose clock paths part as low in the tree as the order allows
+scan_chains -chains $scan_chain_clocks -joins $scan_joins -block_flops [scan::block_flops $scan_block_report] \
+  -report [stage_dir cts]/reports/scan_chains.txt
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -37,7 +43,7 @@ slice_clock_report cts $corners
 
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement

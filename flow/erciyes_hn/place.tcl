@@ -9,8 +9,9 @@ read_constraints $sdc
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# the top's own chains: two and the rest of clk, one on reg_clk; the slices hold chains 0 to 15
-scan_stitch -chains {16 clk 17 clk 18 reg_clk 19 clk}
+# the top's chains and the segments behind the slices' chains, in the order of the clock gates and of place;
+# stitched again once the tree is built
+scan_chains -chains $scan_chain_clocks -joins $scan_joins -block_flops [scan::block_flops $scan_block_report]
 
 # port buffers, electrical repair, then setup at ideal clocks
 # scan_en is held by case analysis, and its nets are repaired all the same, since sign-off judges their slew.

@@ -31,7 +31,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

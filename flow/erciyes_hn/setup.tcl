@@ -58,4 +58,11 @@ set setup_margin 20
 set hold_margin 10
 
 # scan
+# Chains 0 to 15 run through the slices' chains and then through a segment of the top's clk flops; 16, 17 and 19
+# hold the rest of clk, and 18 the reg_clk flops. The segments make all nineteen clk chains one length, to within
+# a flop, from the slice's chain lengths as its clock stage wrote them. The TAP is not scanned.
 set scan_exclude {u_tap.*}
+set scan_chain_clocks {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 clk 12 clk 13 clk
+  14 clk 15 clk 16 clk 17 clk 18 reg_clk 19 clk}
+set scan_joins {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
+set scan_block_report build/hn_slice/cts/reports/scan_chains.txt

@@ -3,6 +3,7 @@ source flow/lib/stage.tcl
 source flow/lib/reports.tcl
 source flow/lib/clock.tcl
 source flow/lib/timing.tcl
+source flow/lib/scan.tcl
 load_setup hn_slice
 
 set corners {slow fast}
@@ -25,6 +26,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 attach_macro_clocks $macro_clocks
 detailed_placement
 
+# the chains again, in the order of the tree: a link then joins two flops of one leaf wherever it can, and else
+# two whose clock paths part as low in the tree as the order allows; its report gives the top the chains' lengths
+scan_chains -chains $scan_chain_clocks -report [stage_dir cts]/reports/scan_chains.txt
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -33,14 +38,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set figures [clock_tree_report cts $corners]
 
-# Setup at the slow corner and hold at the fast one, in one session. Hold keeps 15 ps in hand, since the top's
-# flat timing reads a block's inner hold 4 to 6 ps worse than the block alone, and the memories' inputs need
-# about 50 ps of hold of their own.
-set setup_margin 10
-set hold_margin 15
+# Setup at the slow corner and hold at the fast one, in one session, to the margins of the setup file.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement

@@ -9,8 +9,8 @@ read_constraints $sdc
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# four chains on clk, cut by place
-scan_stitch -chains {0 clk 1 clk 2 clk 3 clk}
+# four chains on clk, in the order of the clock gates and of place; stitched again once the tree is built
+scan_chains -chains $scan_chain_clocks
 
 # port buffers, electrical repair, then setup at ideal clocks
 buffer_ports

@@ -23,6 +23,16 @@ set max_layer M6
 # placement
 set place_density 0.62
 
+# repair after the tree: setup 10 ps beyond the SDC's 40 ps uncertainty. Hold 10 ps beyond its 8 ps: the top's
+# flat timing reads a block's inner hold 4 to 6 ps worse than the block alone, and routed wires move a placement's
+# estimate of a short link by a few ps more. The memories' inputs need about 50 ps of hold, which their Liberty
+# gives; the margin adds nothing for them.
+set setup_margin 10
+set hold_margin 10
+
+# scan: four chains on clk, stitched after placement and again in the order of the clock tree
+set scan_chain_clocks {0 clk 1 clk 2 clk 3 clk}
+
 # power grid
 set m5_pitch 2.7
 set m6_pitch 5.4

@@ -59,7 +59,7 @@ proc eco_repair {classes setup_margin hold_margin {case_ports {}}} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {"hold" in $classes} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
   }
   set locked {}
   foreach inst [$block getInsts] {

@@ -1,5 +1,6 @@
 # called from the layout flow and its scripts:
-#   kit_lefs, kit_libs CORNER, macro_view MACRO VIEW, read_kit_lefs, read_kit_libs CORNER, read_constraints SDC
+#   kit_lefs, kit_libs CORNER, macro_view MACRO VIEW, read_kit_lefs, read_kit_libs CORNER, read_constraints SDC,
+#   repair_hold MARGIN
 
 # asap7 as installed with the flow scripts
 if {![info exists ::env(PLATFORM_DIR)]} {
@@ -81,4 +82,16 @@ proc read_constraints {sdc} {
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_routing_layers -signal $::min_layer-$::max_layer -clock $::min_clock_layer-$::max_layer
   set_dont_use $::dont_use
+  source tools/pnr_repair.tcl
+}
+
+# The kit's hold buffers (delay cells, HB1xp67 to HB4xp67) are barred with the other small cells, and freed for hold
+# repair alone: one of them gives an end the delay of two or three plain buffers. Setup and slew repair never
+# take them.
+set ::hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {margin} {
+  set cells [get_lib_cells [lmap name $::hold_cells { string cat */ $name }]]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
 }
