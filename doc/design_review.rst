@@ -173,3 +173,56 @@ Second review
      - ``slice:storm`` as the slice's power workload; ``top:storm`` in the top's whole run and ``top:onestorm`` in
        ``make signoff``'s second power and drop run, each through ``make ir-budget``; the estimate
        ``make ir-onestorm-erciyes_hn`` with each slice in turn at its peak (grid plan, Results)
+
+Scan plan review
+----------------
+
+The scan plan of release 1.1 (specification, section Test) changes the chains through the slices: each of chains 0
+to 15 passes a segment of the top's ``clk`` flops after its slice, and every chain follows the clock tree's order. It
+was reviewed from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S-1
+     - The top's RTL wires slice s's ``scan_out[j]`` to ``scan_out[4s+j]``. Once the segment drives the port, the
+       port has two drivers if that connection stays, and the netlist's ``scan_out[0]`` is a top flop where the RTL
+       has the slice pin.
+     - medium
+     - The stitch takes the port off the slice pin's net (renamed ``scan_exit_INDEX``) before the segment's last
+       flop drives it, so each port has one driver. The RTL stays as frozen. Sign-off's functional comparison holds
+       ``scan_en`` low and leaves the scan ports out, as for every stitched chain.
+     - floorplan and scan check (``scan_chains``, ``slice_chains``); the top's equivalence check in the whole
+       sign-off; ``make scan-sim-erciyes_hn``
+   * - S-2
+     - One capture pulse on ``clk`` and ``reg_clk`` from the same tester edge: a ``reg_clk`` flop launches into the
+       first stage of a synchronizer to ``clk``. That path has no timing check, so what the first stage captures
+       depends on untimed skew, and the tester can't predict it. The same holds for the crossings into chain 18 and
+       from the TAP.
+     - medium
+     - The integration notes give the capture procedure: one clock is pulsed in a capture cycle and the others are
+       held low, and the first stages of synchronizers are masked when the chains are unloaded.
+     - integration notes, section Test; no capture pattern is generated or simulated in this project
+   * - S-3
+     - During shift the scanned state drives the memories' enables and addresses, so the owner banks read rows that
+       nothing wrote, and the flops behind the way compare capture the array's power-up contents. The TAP is not
+       scanned, and the memory test's controls into ``clk`` logic hold whatever state the TAP is in.
+     - medium
+     - No change in this release, whose function stays as frozen. The integration notes list the flops whose
+       capture cone holds a memory's read data or a TAP-driven control as masked at unload. Their logic is
+       covered by the memory test and the functional testbenches, not by scan capture.
+     - integration notes, Known limits; no capture pattern is generated or simulated in this project
+   * - S-4
+     - Segments sized for today's slice: a slice of 5,600 scan flops with segments kept at 295 gives chains of
+       1,695 and 1,678, and above 5,874 flops a slice the longest chain passes 1,750.
+     - low
+     - None needed: the top's stitch sizes the segments from the chain lengths that the slice's clock stage
+       writes, and the floorplan check adds the slice's chains, traced in its DEF, to the top's segments and fails
+       a chain over 1,750 flops.
+     - floorplan and scan check (``scan_length``), seen to fail on release 1.0's layout (3,252 flops)

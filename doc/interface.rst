@@ -140,7 +140,7 @@ Ports
      - 20, 20
      - in, out
      - ``clk``
-     - scan chains: 0 to 15 through the slices (four each), 16 to 19 through the top
+     - scan chains: 0 to 15 through a slice (four each) and then the top, 16 to 19 through the top
 
 The ``*_up`` outputs and ``mreq_ready`` are driven from flops. Every output of the five channels leaves a flop.
 
@@ -585,8 +585,9 @@ of 152 and 150 TCK and holds the first to ``done`` and the second to all zeros. 
 Scan
 ----
 
-In shift mode ``test_mode`` and ``scan_en`` are high and every clock runs at 10 ns. Chains 0 to 15 run through
-the slices (slice s holds chains 4 s to 4 s + 3). Chains 16, 17 and 19 share the top's ``clk`` flops, divided by
-placement, and chain 18 holds the ``reg_clk`` flops. The TAP is not scanned. Each scan
-flop's output is inverted from its scan input, so the value at ``scan_out`` is the value shifted in, inverted once
-for each flop of the chain.
+In shift mode ``test_mode`` and ``scan_en`` are high and every clock runs at 10 ns. Chains 0 to 15 run through a
+slice (slice s holds chains 4 s to 4 s + 3) and then through a segment of the top's ``clk`` flops to ``scan_out``.
+Chains 16, 17 and 19 hold the rest of the top's ``clk`` flops, and chain 18 holds the ``reg_clk`` flops. The
+nineteen ``clk`` chains hold the same number of flops to within one, and none holds more than 1,750. The TAP is not
+scanned. Each scan flop's output is inverted from its scan input, so the value at ``scan_out`` is the value shifted
+in, inverted once for each flop of the chain.

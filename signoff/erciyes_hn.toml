@@ -559,12 +559,12 @@ sdc = ["constraints/erciyes_hn_func.sdc"]
 name = "shift"
 sdc = ["constraints/erciyes_hn_shift.sdc"]
 
-# scan is stitched after global placement; the functional comparison holds scan_en low
+# scan is stitched in the layout; the functional comparison holds scan_en low and leaves the scan ports out
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again in the clock tree's order"
 
 # no register is wider than eight writable bits; a write to a counter clears it whatever the data
 [[allow]]

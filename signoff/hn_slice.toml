@@ -49,12 +49,12 @@ output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# scan is stitched after global placement; the functional comparison holds scan_en low
+# scan is stitched in the layout; the functional comparison holds scan_en low and leaves the scan ports out
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again in the clock tree's order"
 
 # the router's request and acknowledge buses are the 96-bit request layout; the slice reads only the fields that the
 # interface gives a meaning to: an ACQ's opcode and tag are ignored, and an ACK's forward ID is all that it carries

@@ -546,8 +546,13 @@ proc scan_chains {args} {
       # the first stitch: the tie cell that held scan_out low goes
       set reader [scan::scan_out_reader_tied $block $name]
     } else {
+      # a port that leaves its net behind gives that net another name, so that the port's own net can take it
       set reader [scan::scan_out_reader $block $name]
+      set old [$reader getNet]
       $reader disconnect
+      if {$old ne "NULL" && [$old getName] eq $name} {
+        $old rename "scan_exit_$index"
+      }
     }
     dict set readers $index $reader
   }
