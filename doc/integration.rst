@@ -374,40 +374,100 @@ pins act directly, and ``scan_en`` gives every flop its scan input and holds eve
    :header-rows: 1
 
    * - chain
-     - place
+     - path
      - clock
      - flops
      - inversions
-   * - 4 s
-     - slice s (``u_slice0`` to ``u_slice3``)
+   * - 0
+     - slice ``u_slice0`` chain 0, then the top
      - ``clk``
-     - 1,382
-     - 1,394
-   * - 4 s + 1
-     - slice s
+     - 1,678
+     - 1,678
+   * - 1
+     - slice ``u_slice0`` chain 1, then the top
      - ``clk``
-     - 1,383
-     - 1,393
-   * - 4 s + 2
-     - slice s
+     - 1,678
+     - 1,688
+   * - 2
+     - slice ``u_slice0`` chain 2, then the top
      - ``clk``
-     - 1,382
-     - 1,386
-   * - 4 s + 3
-     - slice s
+     - 1,678
+     - 1,678
+   * - 3
+     - slice ``u_slice0`` chain 3, then the top
      - ``clk``
-     - 1,383
-     - 1,385
+     - 1,678
+     - 1,680
+   * - 4
+     - slice ``u_slice1`` chain 0, then the top
+     - ``clk``
+     - 1,678
+     - 1,684
+   * - 5
+     - slice ``u_slice1`` chain 1, then the top
+     - ``clk``
+     - 1,678
+     - 1,688
+   * - 6
+     - slice ``u_slice1`` chain 2, then the top
+     - ``clk``
+     - 1,678
+     - 1,682
+   * - 7
+     - slice ``u_slice1`` chain 3, then the top
+     - ``clk``
+     - 1,678
+     - 1,686
+   * - 8
+     - slice ``u_slice2`` chain 0, then the top
+     - ``clk``
+     - 1,678
+     - 1,678
+   * - 9
+     - slice ``u_slice2`` chain 1, then the top
+     - ``clk``
+     - 1,678
+     - 1,686
+   * - 10
+     - slice ``u_slice2`` chain 2, then the top
+     - ``clk``
+     - 1,678
+     - 1,680
+   * - 11
+     - slice ``u_slice2`` chain 3, then the top
+     - ``clk``
+     - 1,678
+     - 1,680
+   * - 12
+     - slice ``u_slice3`` chain 0, then the top
+     - ``clk``
+     - 1,678
+     - 1,680
+   * - 13
+     - slice ``u_slice3`` chain 1, then the top
+     - ``clk``
+     - 1,678
+     - 1,686
+   * - 14
+     - slice ``u_slice3`` chain 2, then the top
+     - ``clk``
+     - 1,678
+     - 1,680
+   * - 15
+     - slice ``u_slice3`` chain 3, then the top
+     - ``clk``
+     - 1,678
+     - 1,682
    * - 16
      - top
      - ``clk``
-     - 3,251
-     - 3,251
+     - 1,675
+     - 1,695
    * - 17
      - top
      - ``clk``
-     - 3,251
-     - 3,251
+     - 1,675
+     - 1,685
    * - 18
      - top, register port
      - ``reg_clk``
@@ -416,15 +476,22 @@ pins act directly, and ``scan_en`` gives every flop its scan input and holds eve
    * - 19
      - top
      - ``clk``
-     - 3,252
-     - 3,252
+     - 1,676
+     - 1,678
 
-The chains were traced from ``scan_out`` back to ``scan_in`` in the release layout's final netlists of both levels
-(``scripts/scan_chains.py``, as ``make scan-sim-erciyes_hn`` runs it), which hold 31,912 scan flops on 20 chains.
-Every scan flop shifts from its inverted output, and the slice's chains pass a few inverters as well. A value
-therefore reaches ``scan_out`` inverted where the chain's count of inversions is odd. The top's chains set the load
-time, 3,252 shift cycles or 32.5 us at 10 ns. Each chain stays in one clock domain and ends on no synchronizer's
-first stage.
+The chains were traced from ``scan_out`` back to ``scan_in`` in the final netlists of both levels of the release 1.1
+layout (``scripts/scan_chains.py``, as ``make scan-sim-erciyes_hn`` runs it), which hold 31,912 scan flops on 20
+chains. Chains 0 to 15 hold 1,382 or 1,383 flops inside their slice and 296 or 295 of the top's after it. Every scan
+flop shifts from its inverted output, and some chains pass a few inverters as well. A value therefore reaches
+``scan_out`` inverted where the chain's count of inversions is odd. A load takes 1,678 shift cycles, 16.8 us at
+10 ns. Each chain stays in one clock domain and ends on no synchronizer's first stage, and the flops of each chain
+follow the clock tree, so that neighbours share a leaf of the tree wherever they can.
+
+A capture cycle pulses one clock with the others held low, since paths between the clocks have no timing check and
+a flop at the end of one captures whatever untimed skew gives it. When the chains are unloaded, the first stage of
+every synchronizer is masked, and so is every flop whose capture cone holds a memory's read data or a control that
+the TAP drives: the memories are not bypassed in test and read rows that no pattern wrote, and the TAP is not
+scanned. The memory test and the functional testbenches cover that logic instead.
 
 The 24 memories are tested by the memory test through the TAP, which runs at speed on ``clk``. The interface
 document, section Test access port, gives the instructions, the status bits of each macro and a tester pattern of

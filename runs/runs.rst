@@ -241,3 +241,30 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - 0
      - 0
      - 6,403.8
+   * - Hold and buffer diagnosis of release 1.0
+     - both
+     - scan links of the release layout at FF and SS
+     -
+     -
+     - +12.9 / +5.8 (FF)
+     -
+     -
+     -
+   * - Scan chains in the clock tree's order
+     - slice
+     - final layout, slack and electrical sign-off
+     - 0 (+74.6)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,421.4
+   * - Scan chains in the clock tree's order
+     - top
+     - final layout, slack and electrical sign-off
+     - 0 (+145.3)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     -
