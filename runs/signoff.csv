@@ -24,19 +24,19 @@ erciyes_hn,bench_storm_from_ns,3994
 erciyes_hn,bench_storm_retries,0
 erciyes_hn,bench_storm_to_ns,6494
 erciyes_hn,bench_up_after_reset_cycles,264
-erciyes_hn,cell_area_um2,6403.84
+erciyes_hn,cell_area_um2,5365.06
 erciyes_hn,core_area_um2,11778.2
 erciyes_hn,die_area_um2,61529.9
 erciyes_hn,excepted_endpoints,456
 erciyes_hn,exceptions,28
-erciyes_hn,hold_slack_ns,0.005819
+erciyes_hn,hold_slack_ns,0.007496
 erciyes_hn,max_delays_ns,1.25
 erciyes_hn,period_ns,1.25
-erciyes_hn,power_mw,154.517
-erciyes_hn,setup_slack_ns,0.123293
+erciyes_hn,power_mw,154.418
+erciyes_hn,setup_slack_ns,0.145273
 erciyes_hn,synth_cells,21689
 erciyes_hn,timed_endpoints,42021
-erciyes_hn,wire_length_um,296423
+erciyes_hn,wire_length_um,306592
 hn_slice,bench_credit_blocked0_req_per_kcycle,996
 hn_slice,bench_credit_blocked1_req_per_kcycle,996
 hn_slice,bench_credit_blocked2_req_per_kcycle,996
@@ -48,15 +48,15 @@ hn_slice,bench_hotline_outstanding_peak,16
 hn_slice,bench_req_per_kcycle,1000
 hn_slice,bench_retry_worst,8
 hn_slice,bench_storm_inflight_peak,21
-hn_slice,cell_area_um2,4548.73
+hn_slice,cell_area_um2,4421.39
 hn_slice,core_area_um2,11559.3
 hn_slice,die_area_um2,11617.3
 hn_slice,excepted_endpoints,0
 hn_slice,exceptions,4
-hn_slice,hold_slack_ns,0.012916
+hn_slice,hold_slack_ns,0.008557
 hn_slice,period_ns,1.25
-hn_slice,power_mw,31.6965
-hn_slice,setup_slack_ns,0.043729
+hn_slice,power_mw,31.7275
+hn_slice,setup_slack_ns,0.074619
 hn_slice,synth_cells,24545
 hn_slice,timed_endpoints,23174
-hn_slice,wire_length_um,211659
+hn_slice,wire_length_um,219179
