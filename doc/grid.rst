@@ -62,8 +62,9 @@ and leakage power, which shows where a single busy slice sits worst on the grid.
      - 222 mW, 317 mA a rail
 
 The slice's 45 mW lies above its sign-off power (31.7 mW, of which 25.1 mW are its memories at their Liberty power
-and the specification's figures), so the estimate is the harder of the two. The memories have typical views only,
-so every figure in this plan rests on estimates.
+and the specification's figures), so the estimate is the harder of the two. The top cells' 18.1 mW is the
+vectorless figure of the release 1.0 layout, because the estimate has not been run on the release 1.1 layout. The
+memories have typical views only, so every figure in this plan rests on estimates.
 
 Bumps
 -----
@@ -221,18 +222,20 @@ Results
 
 Two analyses give the drop. Sign-off's ir check, on the final layout with the power of a simulated workload, is the
 figure that is signed off. The vectorless estimate (``make ir-erciyes_hn`` and ``make ir-onestorm-erciyes_hn``) loads
-the top with the peak figures above and shows where a busy slice sits worst; it is harder than sign-off, since it
+the top with the peak figures above and shows where a busy slice sits worst. It is harder than sign-off, since it
 takes 45 mW a slice against their 31.7 mW and every top input at an activity of 0.2. Each figure is the worst
-instance drop as a share of 0.7 V, on the layout of commit 993ea19 (run record Whole sign-off from a clean
-checkout); slice figures at the top are the drop at that slice's pins. All of them rest on the memories' typical
-views and the specification's macro power, so they are estimates.
+instance drop as a share of 0.7 V, and slice figures at the top are the drop at that slice's pins. The sign-off
+figures are those of the release 1.1 layout, which ``make signoff`` built from a clean clone of release 1.1 (the
+integration notes name its runs). The estimate has not been run on that layout, so its table gives the figures of
+the release 1.0 layout (commit 8ebf3bd). All of them rest on the memories' typical views and the specification's
+macro power, so they are estimates.
 
-The slice's own drop under the slice storm is 0.36% on VDD and 0.35% on VSS against its 0.6% (the slice's whole
-sign-off in the same run); its worst rail, 0.365%, is the slice's share in the sums below. The top's figures come from
-its whole sign-off (even storm) and from ``make signoff``'s second power and drop run (one-slice storm). The two read
-the same to a hundredth of a point: sign-off counts every slice at its own run's power under both, and the worst
-drop lies at the die-to-die buffers, whose load is their Liberty power and the specification's figure; the top's
-own cells differ by under 0.1 mV.
+The slice's own drop under the slice storm is 0.365% on VDD and 0.361% on VSS against its 0.6% (sign-off, slice),
+and each rail's figure is the slice's share in the sums of that rail below. The top's figures come from its whole
+sign-off (even storm) and from ``make signoff``'s second power and drop run (one-slice storm), and the sums are
+those of ``scripts/ir_budget.py`` on each. The two runs differ by no more than 0.001 of a point. Sign-off counts
+every slice at its own run's power under both, and the worst drop lies at the die-to-die buffers, whose load is
+their Liberty power and the specification's figure. The top's own cells differ by under 0.1 mV.
 
 .. list-table:: Sign-off, drop of each level and their sum at peak and at 1.25 times peak
    :header-rows: 1
@@ -245,64 +248,64 @@ own cells differ by under 0.1 mV.
      - sum at 1.25 x peak (limit 3%)
    * - top cells and die-to-die buffers
      - even storm (``storm``)
-     - 1.04% / 1.00%
+     - 1.035% / 0.999%
      - -
-     - 1.04%
-     - 1.30%
+     - 1.035%
+     - 1.293%
    * - ``u_slice0`` pins
      - even storm (``storm``)
-     - 0.57% / 0.35%
-     - 0.36% / 0.36%
-     - 0.94%
-     - 1.17%
+     - 0.574% / 0.354%
+     - 0.365% / 0.361%
+     - 0.939%
+     - 1.174%
    * - ``u_slice1`` pins
      - even storm (``storm``)
-     - 0.43% / 0.41%
-     - 0.36% / 0.36%
-     - 0.79%
-     - 0.99%
+     - 0.430% / 0.413%
+     - 0.365% / 0.361%
+     - 0.794%
+     - 0.993%
    * - ``u_slice2`` pins
      - even storm (``storm``)
-     - 0.52% / 0.34%
-     - 0.36% / 0.36%
-     - 0.89%
-     - 1.11%
+     - 0.522% / 0.339%
+     - 0.365% / 0.361%
+     - 0.887%
+     - 1.108%
    * - ``u_slice3`` pins
      - even storm (``storm``)
-     - 0.39% / 0.36%
-     - 0.36% / 0.36%
-     - 0.75%
-     - 0.94%
+     - 0.390% / 0.357%
+     - 0.365% / 0.361%
+     - 0.754%
+     - 0.943%
    * - top cells and die-to-die buffers
      - one-slice storm (``onestorm``)
-     - 1.04% / 1.00%
+     - 1.035% / 0.999%
      - -
-     - 1.04%
-     - 1.30%
+     - 1.035%
+     - 1.294%
    * - ``u_slice0`` pins
      - one-slice storm (``onestorm``)
-     - 0.57% / 0.35%
-     - 0.36% / 0.36%
-     - 0.94%
-     - 1.17%
+     - 0.574% / 0.354%
+     - 0.365% / 0.361%
+     - 0.939%
+     - 1.174%
    * - ``u_slice1`` pins
      - one-slice storm (``onestorm``)
-     - 0.43% / 0.41%
-     - 0.36% / 0.36%
-     - 0.79%
-     - 0.99%
+     - 0.430% / 0.413%
+     - 0.365% / 0.361%
+     - 0.794%
+     - 0.993%
    * - ``u_slice2`` pins
      - one-slice storm (``onestorm``)
-     - 0.52% / 0.34%
-     - 0.36% / 0.36%
-     - 0.89%
-     - 1.11%
+     - 0.522% / 0.339%
+     - 0.365% / 0.361%
+     - 0.886%
+     - 1.108%
    * - ``u_slice3`` pins
      - one-slice storm (``onestorm``)
-     - 0.39% / 0.36%
-     - 0.36% / 0.36%
-     - 0.75%
-     - 0.94%
+     - 0.389% / 0.356%
+     - 0.365% / 0.361%
+     - 0.754%
+     - 0.942%
 
 .. list-table:: Estimate, worst drop of each rail (VDD / VSS)
    :header-rows: 1
@@ -346,7 +349,9 @@ own cells differ by under 0.1 mV.
 
 ``u_slice0`` sits worst on the grid, with 0.82% on VDD at its pins when it alone runs at its peak. A single slice at
 its peak drops its own pins by almost as much as the even storm does (0.82% against 0.86%), so the drop at a slice's
-pins comes mostly from that slice's own current, and the one-slice storm is no harder on the grid than the even one. The worst drop of the
-top lies at the die-to-die buffers (``u_d2d_out.u_rf_hi`` on VDD, ``u_d2d_out.u_rf_lo`` on VSS) in every case. There the
-estimate reads 1.93%, over the top's 1.8%, while sign-off, with the buffers' simulated activity, reads
-1.04% on VDD and 1.00% on VSS. The estimate's margin is therefore not met; the signed-off figure is.
+pins comes mostly from that slice's own current, and the one-slice storm is no harder on the grid than the even one.
+The worst drop of the top lies at the die-to-die buffers in every case, in the estimate at ``u_d2d_out.u_rf_hi`` on
+VDD and ``u_d2d_out.u_rf_lo`` on VSS, and at sign-off at ``u_d2d_out.u_rf_hi`` on VDD and ``u_d2d_in.u_rf_hi`` on
+VSS. There the estimate reads 1.93% on the release 1.0 layout, over the top's 1.8%, while sign-off of the release
+1.1 layout, with the buffers' simulated activity, reads 1.035% on VDD and 0.999% on VSS. The estimate's margin is
+therefore not met, and the signed-off figure is.

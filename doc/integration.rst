@@ -8,14 +8,13 @@ tested through its scan chains and its TAP. This document gives what the die's f
 sequence and test program must provide. The ports, messages and registers are specified in the interface document
 (Erciyes-HN interface) and the design in the specification (Erciyes-HN specification).
 
-Release 1.0 is the commit tagged ``v1.0``; the README names it and the run record of its release runs. The inputs
-of its layout stages are those of commit 993ea19, and the commits between them change documents and run records
-only. The figures are those of that layout, which ``make signoff`` built from a clean checkout of commit 993ea19,
-and each names the run or file that gave it. "Sign-off, slice" and "sign-off, top" are the whole sign-off runs of
-that build (``signoff run signoff/LEVEL.toml``, run record Whole sign-off from a clean checkout), and "sign-off,
-one-slice storm" is the top's power and drop run on the ``onestorm`` workload that ``make signoff`` adds. "Flow,
-slice" and "flow, top" are the reports of the flow's final stage (``build/LEVEL/final/reports/summary.txt``). A
-file name stands for that view or log of the same build.
+The figures are those of the release 1.1 layout, which ``make signoff`` built from a clean clone of release 1.1,
+and each names the run or file that gave it. The README gives the commit of release 1.1, and release 1.0 is commit
+8ebf3bd. "Sign-off, slice" and "sign-off, top" are the whole sign-off runs of that build (``signoff run
+signoff/LEVEL.toml --record``), and "sign-off, one-slice storm" is the top's power and drop run on the ``onestorm``
+workload that ``make signoff`` adds. "Flow, slice" and "flow, top" are the reports of the flow's final stage
+(``build/LEVEL/final/reports/summary.txt``). A file name stands for that view or log of the same build. Where a
+figure of release 1.0 is given for comparison, it is named as such.
 
 Outline and orientation
 -----------------------
@@ -183,8 +182,8 @@ arrays and a map of the pads are in the Power grid plan.
 The block's drop budget is the specification's, 3% of the supply at 1.25 times peak power, which is 2.4% at peak.
 The top is held to 1.8% (from the bumps to the slices' pins and the top's cells) and the slice to 0.6%, 2.4%
 together at peak. What the block's drop, scaled to 1.25 times peak, leaves of the 3% is the share of the package
-and of the die's connection to the bumps. The Power grid plan gives the drops of the release layout and that share
-for each rail and workload (section Results).
+and of the die's connection to the bumps. The Power grid plan gives the drops of the release 1.1 layout and that
+share for each rail and workload (section Results).
 
 .. list-table:: Power of each workload
    :header-rows: 1
@@ -193,10 +192,10 @@ for each rail and workload (section Results).
      - power
      - run
    * - even storm at the top (top testbench run ``storm``), as sign-off counts it
-     - 154.5 mW, 150.5 mW of it in the slices and the die-to-die buffers
+     - 154.4 mW, 150.7 mW of it in the slices and the die-to-die buffers
      - sign-off, top
    * - one-slice storm at the top (top testbench run ``onestorm``), as sign-off counts it
-     - 154.4 mW, 150.6 mW of it in the slices and the die-to-die buffers
+     - 154.3 mW, 150.7 mW of it in the slices and the die-to-die buffers
      - sign-off, one-slice storm
    * - slice storm (slice testbench run ``storm``, one ``ACQ`` and one ``ACK`` every cycle)
      - 31.7 mW, 25.1 mW of it in the memories
@@ -244,42 +243,42 @@ delay as the ``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock p
      - value
      - run
    * - top: clock latency, SS (``clock_latency_ns``)
-     - 391.2 ps
+     - 336.6 ps
      - sign-off, top
    * - top: clock skew (``clock_skew_ns``)
-     - 27.1 ps
+     - 24.6 ps
      - sign-off, top
    * - top: insertion delay at the ports, the mean clock arrival at the port registers, SS, TT and FF
-     - 391.2 ps, 294.9 ps, 241.4 ps
+     - 336.6 ps, 250.1 ps, 202.4 ps
      - sign-off, top
    * - top: insertion delay of ``reg_clk`` and ``jtag_tck`` at their port registers, SS, TT and FF
-     - 38.9, 28.3 and 22.5 ps; 86.5, 61.5 and 47.8 ps
+     - 37.9, 27.5 and 21.9 ps; 92.7, 66.3 and 51.9 ps
      - sign-off, top
    * - top: port registers, worst distance from their mean arrival in any mode and corner (``port_skew_ns``,
        limit 62.5 ps in ``func``)
-     - 12.1 ps
+     - 14.9 ps
      - sign-off, top
    * - top: clock slew at the registers, TT (limit 60 ps)
-     - 31.3 ps
+     - 32.0 ps
      - sign-off, top
    * - top: mean arrival at the slices' registers against the top's, worst slice, SS and FF
-     - +5.6 ps, +7.5 ps
+     - +17.2 ps, +15.1 ps
      - flow, top
    * - slice: clock latency, SS (``clock_latency_ns``)
-     - 225.9 ps
+     - 223.5 ps
      - sign-off, slice
    * - slice: clock skew (``clock_skew_ns``)
-     - 16.9 ps
+     - 16.0 ps
      - sign-off, slice
    * - slice: insertion delay at the ports, the mean clock arrival at the port registers, SS, TT and FF
-     - 225.9 ps, 168.7 ps, 136.8 ps
+     - 223.5 ps, 167.3 ps, 136.0 ps
      - sign-off, slice
    * - slice: port registers, worst distance from their mean arrival in any mode and corner (``port_skew_ns``,
        limit 62.5 ps in ``func``)
-     - 8.9 ps
+     - 8.4 ps
      - sign-off, slice
    * - slice: clock slew at the registers, TT (limit 60 ps)
-     - 20.2 ps
+     - 20.9 ps
      - sign-off, slice
 
 .. list-table:: Slack
@@ -289,22 +288,22 @@ delay as the ``max_clock_tree_path`` and ``min_clock_tree_path`` of each clock p
      - value
      - run
    * - top: setup, ``func`` at SS, TT and FF
-     - +123.3 ps, +282.5 ps, +363.3 ps
+     - +145.3 ps, +289.4 ps, +362.7 ps
      - sign-off, top
    * - top: setup, ``shift`` at SS
-     - +1,014 ps
+     - +944 ps
      - sign-off, top
    * - top: hold at SS, TT and FF (both modes)
-     - +29.5 ps, +17.3 ps, +5.8 ps
+     - +31.3 ps, +18.1 ps, +7.5 ps
      - sign-off, top
    * - slice: setup, ``func`` at SS, TT and FF
-     - +43.7 ps, +188.1 ps, +263.7 ps
+     - +74.6 ps, +235.3 ps, +294.9 ps
      - sign-off, slice
    * - slice: setup, ``shift`` at SS
-     - +6,499 ps
+     - +6,533 ps
      - sign-off, slice
    * - slice: hold at SS, TT and FF (both modes)
-     - +22.6 ps, +19.0 ps, +12.9 ps
+     - +24.7 ps, +14.4 ps, +8.6 ps
      - sign-off, slice
 
 .. list-table:: Port budgets, time outside the block in each period
@@ -498,7 +497,7 @@ document, section Test access port, gives the instructions, the status bits of e
 247 TCK, and the test itself takes 2,567 ``clk`` cycles. ``make mbist-netlist`` runs that pattern on the netlists,
 clean and with a fault in each macro in turn, and ``make mbist-final`` on both final routed netlists.
 
-On the release layout's final netlists, ``make signoff`` ran the shift through every chain against the traced
+On the release 1.1 layout's final netlists, ``make signoff`` ran the shift through every chain against the traced
 counts (``make scan-sim-erciyes_hn``) and the memory test (``make mbist-final``, 28 runs), and both passed.
 
 Views
@@ -555,26 +554,30 @@ Known limits
 - With one slice under the storm, the top's testbench measures 589 ``mreq`` and 607 ``dreq`` requests per 1,000
   cycles with 2,105 ``RETRY`` messages (sign-off, top, bench check, run ``onestorm``). The specification's 980 holds
   for the even storm only, and traffic whose lines all hash to one slice gets about 600.
-- The top has 38,648 cells of its own after layout (flow, top), against the 17,000 that the specification plans.
-  Synthesis gives 21,697 (``build/erciyes_hn/synth/reports/counts.txt``), and most of the rest are hold buffers,
-  buffers at the ports and buffers for slew on the nets into and over the slices, which layout adds. By kind
-  (``make cell-kinds`` on the final layout of the same build): 7,930 hold buffers, 4,603 slew and load buffers,
-  2,136 rebuffers, 764 clock buffers, 516 port buffers, 325 wire-length buffers and 56 gates remapped by repair,
-  besides 566 taps and 2,228 row end caps that the count leaves out. 6,349 of the hold buffers lie on scan links
-  from one register to the next scan flop's SI, 674 in front of the register files' pins, 434 between input port
-  buffers and registers and 158 between the slices' outputs and the top's registers.
-- The scan load time is set by the top's three ``clk`` chains of 3,251, 3,251 and 3,252 flops, while the slices'
-  sixteen hold 1,382 or 1,383 each (``make scan-sim-erciyes_hn``). A load takes 3,252 shift cycles; the 31,874
-  ``clk`` scan flops on nineteen balanced chains would take 1,678, about half as many. Sign-off's size
-  check counts the synthesized cells without buffers and ties, 21,683 against the 34,000 of its limits (sign-off,
-  top).
+- The top has 26,480 cells of its own after layout (flow, top), against the 17,000 that the specification plans.
+  Synthesis gives 21,689 (sign-off, top), and layout adds the rest: rebuffers, the clock tree, and buffers for hold
+  and at the ports. By kind (``make cell-kinds`` on the release 1.1 layout): 22,177 logic cells, 2,149 rebuffers,
+  751 clock buffers, 655 hold buffers, 622 port buffers, 95 gates remapped by repair and 31 slew and load buffers,
+  besides 566 taps and 2,228 row end caps that the count leaves out. 240 of the hold buffers lie between input port
+  buffers and registers, 233 in front of the register files' pins, 87 between the slices' outputs and the top's
+  registers and 44 on scan links. The slice has 27,883 cells after layout (flow, slice) against 24,545 synthesized
+  (sign-off, slice), with 481 hold buffers, 382 of them in front of the memories and 12 on scan links. Sign-off's
+  size check counts the synthesized cells without buffers and ties, 21,683 at the top against the 34,000 of its
+  limits (sign-off, top).
+- A scan load takes 1,678 shift cycles, 16.8 us at 10 ns, and the chains are balanced. The sixteen through the
+  slices hold 1,678 flops each and the top's other three ``clk`` chains 1,675 or 1,676, while chain 18 on
+  ``reg_clk`` holds 38 (``make scan-sim-erciyes_hn``, table in section Test).
+- The slice's power at the storm is 31.727 mW (sign-off, slice) against release 1.0's 31.697 mW. Release 1.1 asks
+  for lower power at peak at both levels, and the top meets it (154.4 mW against 154.5 mW) while the slice misses
+  it by 0.031 mW. The miss is listed in sign-off's pending list (run record Slice power at the storm).
 - Two surviving mutants change what the ports can see and are listed as misses (run record Surviving mutants of the
   top testbench): mutant 95 of the top's check and mutant 19 of the slice's. Each reorders the retirement of one pair
   of tracker entries in a narrow state, and no run of either testbench sees the few cycles by which an entry comes
-  free late. Both survive again in the mutants checks of the release layout's runs (sign-off, top and sign-off,
-  slice).
-- The pending list of sign-off (``signoff/pending``) is empty, so no check of either level is left open there and
-  no row starts with ``tool:``.
+  free late. Both survive again in the mutants checks of the release 1.1 layout's runs (sign-off, top and
+  sign-off, slice).
+- The pending list of sign-off (``signoff/pending``) holds one row of the project's own, the slice's power miss
+  at the storm (``release-1.1:slice_power_mw``). No check of either level is left open there, and no row starts
+  with ``tool:``.
 - The memories have no layout in the kit, so both GDS files hold them as empty cells, to be replaced by their own
   layouts.
 - The timing models leave out path exceptions with ``-to`` or ``-through`` (the crossings' ``set_max_delay``), so

@@ -267,4 +267,22 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - +7.5 (FF)
      - 0
      - 0
-     -
+     - 5,365.1
+   * - Release 1.1
+     - slice
+     - release run, SIGNOFF PASS
+     - 0 (+74.6)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 4,421.4
+   * - Release 1.1
+     - top
+     - release run, SIGNOFF PASS
+     - 0 (+145.3)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 5,365.1

@@ -28,7 +28,8 @@ Results
 -------
 
 Flow figures are each level's final stage (``build/LEVEL/final/reports/summary.txt``), cells by kind from ``make
-cell-kinds``, and slack from ``signoff run --only slack,electrical`` on the same build (both passed). Release 1.0's
+cell-kinds``, and slack from ``signoff run --only slack,electrical`` on the same build (both passed). Power is the
+whole sign-off's of the clean build of the same inputs (run record Release 1.1), whose layout has the same figures. Release 1.0's
 figures come from its release build and release runs.
 
 .. list-table::
@@ -64,6 +65,9 @@ figures come from its release build and release runs.
    * - hold slack at FF, slice / top (ps)
      - +12.9 / +5.8
      - +8.6 / +7.5
+   * - power at peak, storm, slice / block (mW)
+     - 31.697 / 154.517
+     - 31.727 / 154.418
 
 The slice's hold slack at FF fell by 4.3 ps with the margin, and is still 3.6 ps over the +5 ps that release 1.1
 asks. Of the 481 hold cells in the slice, 382 stand in front of the memories' inputs, where one delay cell does the

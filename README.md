@@ -7,42 +7,57 @@ form a chain of forwards. The top level routes requests from the mesh and the ot
 messages onto the snoop, response and die-to-die channels, and holds the register port, the remap table and memory
 BIST behind a TAP. It is built in ASAP7 for 800 MHz with 24 SRAM macros.
 
-![routed top level: four slices at the corners, the spine between them](runs/clean_erciyes_hn.png)
+![routed top level: four slices at the corners, the spine between them](runs/release11_erciyes_hn.png)
 
-Both levels are **signed off**, and **release 1.0 is cut**: it is commit 8ebf3bd, tagged `v1.0`. On a clean build
-of that commit, `signoff run --release` gave SIGNOFF PASS at `hn_slice` and at `erciyes_hn`, with the lock of the
-specification's limits passing, and every check of the project's own passed on the same build (run record Release
-1.0, `runs/release.rst`). The commit that records the release differs from 8ebf3bd only in `README.md` and `runs/`.
-`signoff/pending` is empty. The RTL was frozen at commit 70aeb7f; after it only simulation-only assertions changed,
-each netlist staying byte-identical (`runs/rtl_assertions_armed.rst`). What remains weak is listed at the end of
-`runs/signoff_clean.rst` and in the integration notes, section Known limits.
+Both levels are **signed off**, and **release 1.1 is cut**: it is commit b54643e. On a clean build of it,
+`make signoff` and then `signoff run --release` gave SIGNOFF PASS at `hn_slice` and at `erciyes_hn`, with the lock
+of the specification's limits and of the testbenches passing, and every check of the project's own passed on the
+same build (run record Release 1.1, `runs/release11.rst`). The commit that records the release differs from it only
+in `README.md` and `runs/`. Release 1.1 reorders the scan chains by the clock tree, joins a segment of the top's
+flops to each chain through a slice, and repairs hold with the kit's delay cells; its function is release 1.0's.
+Release 1.0 is commit 8ebf3bd (`runs/release.rst`), which still builds. The RTL was frozen at commit 70aeb7f; after
+it only simulation-only assertions changed, each netlist staying byte-identical (`runs/rtl_assertions_armed.rst`).
+`signoff/pending` holds one row of the project's own: the slice's power at the storm is 31.727 mW against release
+1.0's 31.697 mW, a miss of release 1.1's target (below). What remains weak is listed in the integration notes,
+section Known limits.
+
+### Release 1.1 against release 1.0
+
+| figure | release 1.0 | target | release 1.1 |
+|---|---|---|---|
+| longest `clk` scan chain (shift cycles to load) | 3,252 | at most 1,750 | 1,678 |
+| hold buffers, top | 7,930 | at most 2,000 | 655 |
+| hold buffers, slice | 2,515 | at most 800 | 481 |
+| placed cells, top (own cells, as sign-off counts them) | 38,648 | at most 30,000 | 26,480 |
+| placed cells, slice | 29,777 | at most 28,500 | 27,883 |
+| power at peak, storm (whole sign-off) | block 154.517 mW, slice 31.697 mW | lower at both levels | block 154.418 mW; slice 31.727 mW, **missed** by 0.031 mW (`runs/slice_power.rst`) |
+| setup slack at SS, `func` | slice +43.7 ps, top +123.3 ps | at least +40 ps slice, +100 ps top | slice +74.6 ps, top +145.3 ps |
+| hold slack at FF | slice +12.9 ps, top +5.8 ps | at least +5 ps at both | slice +8.6 ps, top +7.5 ps |
 
 ## Targets and measured results
 
-Figures come from the clean build of release 1.0 (commit 8ebf3bd): its release runs and its own checks (run record
-Release 1.0). Its layout is byte-identical to the one that `make signoff` built from a clean clone of commit 993ea19
-(run record Whole sign-off from a clean checkout), and every figure below is the same in both runs. In the run
-column, "whole sign-off" is the level's release run, which runs every check.
+Figures come from the clean build of release 1.1: its release runs and the own checks of its `make signoff` (run
+record Release 1.1). In the run column, "whole sign-off" is the level's release run, which runs every check.
 
 | target (specification) | limit | slice | top | run |
 |---|---|---|---|---|
-| core clock `clk` | 800 MHz (1.25 ns), setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | +43.7 ps | +123.3 ps | whole sign-off, slack |
-| hold | no negative slack at SS and FF, 8 ps uncertainty | +22.6 ps SS, +12.9 ps FF | +29.5 ps SS, +5.8 ps FF | whole sign-off, slack |
+| core clock `clk` | 800 MHz (1.25 ns), setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | +74.6 ps | +145.3 ps | whole sign-off, slack |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +24.7 ps SS, +8.6 ps FF | +31.3 ps SS, +7.5 ps FF | whole sign-off, slack |
 | register port `reg_clk`, asynchronous | 50 MHz, crossings by synchronizer | - | met; 9 crossings pass | whole sign-off, slack and crossings |
-| scan shift | 100 MHz in mode `shift` | +6.50 ns setup | +1.01 ns setup | whole sign-off, slack |
-| port budgets | mesh 500 ps, die-to-die 625 ps, register port 10 ns outside | slice budget met, port skew 8.9 ps | port skew 12.1 ps, `clk` insertion 391 ps at SS | whole sign-off, slack and clocks |
-| flat timing across the levels | setup and hold met at SS and FF, both modes | - | met: setup +44.6 ps SS, hold +29.5 ps SS and +5.8 ps FF in `func`; shift met | `make flat-timing` |
-| modes, full scan, clock gating | `func` and `shift`; 20 chains; gated registers | 4 chains, 68 clock gates | 4 chains (16 through the slices), 181 clock gates | `make netlist-checks` (scan shift through all 20 chains) |
-| SLVT share | at most 25% of cells | 0.4% of 29,777 | 0.7% of 157,756 (block with four slices) | `make targets` |
-| utilization | 53% of the slice's rows | 52.6% at the floorplan (55.1% placed, 59.5% routed) | - | `make targets`, run record Outline at 53% |
+| scan shift | 100 MHz in mode `shift` | +6.53 ns setup | +0.94 ns setup | whole sign-off, slack |
+| port budgets | mesh 500 ps, die-to-die 625 ps, register port 10 ns outside | slice budget met, port skew 8.4 ps | port skew 14.9 ps, `clk` insertion 337 ps at SS | whole sign-off, slack and clocks |
+| flat timing across the levels | setup and hold met at SS and FF, both modes | - | met: setup +74.6 ps SS, hold +31.3 ps SS and +7.5 ps FF in `func`; shift met | `make flat-timing` |
+| modes, full scan, clock gating | `func` and `shift`; 20 chains; gated registers | 4 chains, 68 clock gates | 20 chains (16 through the slices and the top), longest 1,678 flops; 181 clock gates | `make netlist-checks` (scan shift through all 20 chains) |
+| SLVT share | at most 25% of cells | 0.3% of 27,883 | 0.3% of 138,012 (block with four slices) | `make targets` |
+| utilization | 53% of the slice's rows | 52.6% at the floorplan (55.2% placed, 57.9% routed) | - | `make targets`, run record Outline at 53% |
 | outline | goals: slice 11,450 to 11,950 um2, top 60,300 to 63,400 um2 | 107.568 x 108.000 um, 11,617 um2 | 271.296 x 226.800 um, 61,530 um2 (1.20 to 1) | whole sign-off, goals |
 | channel between slices | at most 12 um | - | 10.8 um | `make targets` |
-| static drop, each level | slice 0.6%, top 1.8% at peak | 0.36% VDD, 0.35% VSS | 1.04% VDD, 1.00% VSS (both storms) | whole sign-off, ir; grid plan |
-| static drop, levels added | 2.4% at peak, 3% at 1.25 x peak | - | worst 1.04% at peak, 1.30% at 1.25 x peak (top cells); at slice pins 0.94% and 1.17% (`u_slice0`, VDD) | `make ir-budget`, both storms |
+| static drop, each level | slice 0.6%, top 1.8% at peak | 0.36% VDD, 0.36% VSS | 1.03% VDD, 1.00% VSS (both storms) | whole sign-off, ir; grid plan |
+| static drop, levels added | 2.4% at peak, 3% at 1.25 x peak | - | worst 1.03% at peak, 1.29% at 1.25 x peak (top cells); at slice pins 0.94% and 1.17% (`u_slice0`, VDD) | `make ir-budget`, both storms |
 | request to forward latency | at most 7 cycles | 5 cycles | - | slice bench, `latency` |
 | rates | one request and one forward a cycle a slice; one request a cycle on each request port | 1,000 and 1,000 per 1,000 cycles | `mreq` and `dreq` 1,000 per 1,000 cycles | benches, `storm` |
-| power at peak | - (grid plan estimate 222 mW) | 31.7 mW | 154.5 mW, each slice at its own 31.7 mW | whole sign-off, power |
-| cells | about 25,000 a slice and 17,000 at the top, 117,000 placed | 24,545 synthesized, 29,777 placed | 21,689 synthesized, 38,648 placed (port and hold buffers into the slices); 157,756 placed in all | whole sign-off, size and placement |
+| power at peak | - (grid plan estimate 222 mW) | 31.7 mW | 154.4 mW, each slice at its own 31.7 mW | whole sign-off, power |
+| cells | about 25,000 a slice and 17,000 at the top, 117,000 placed | 24,545 synthesized, 27,883 placed | 21,689 synthesized, 26,480 placed; 138,012 placed in all | whole sign-off, size and placement |
 | macros | 24 SRAMs | 4 owner banks, 1 chain table | 4 die-to-die buffers; 24 in all | whole sign-off, macros |
 | memory test | all 24 macros through the TAP on the final netlist | - | 28 of 28 runs, 2,567 `clk` cycles | `make mbist-final` |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass | whole sign-off, drc and lvs |
