@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 8ebf3bd, tagged ``v1.0``. A fresh clone of it, placed where the specification's locked limits
-lie beside it, was built with ``make all PNR_THREADS=8`` on an empty ``build/`` (7.3 minutes), and its release runs
+Release 1.0 is commit 8ebf3bd. A fresh clone of it, placed where the specification's locked limits lie beside it,
+was built with ``make all PNR_THREADS=8`` on an empty ``build/`` (7.3 minutes), and its release runs
 were ``signoff run signoff/hn_slice.toml --release -j 8`` and then ``signoff run signoff/erciyes_hn.toml --release
 -j 8``, one after the other on that build. Both gave SIGNOFF PASS with ``lock`` passing, and the ``record`` check of
 each compared its figures with ``runs/signoff.csv`` (the record of the 993ea19 run) without ``--record``.
