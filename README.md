@@ -12,8 +12,9 @@ BIST behind a TAP. It is built in ASAP7 for 800 MHz with 24 SRAM macros.
 Both levels are **signed off**, and **release 1.1 is cut**: it is commit b54643e. On a clean build of it,
 `make signoff` and then `signoff run --release` gave SIGNOFF PASS at `hn_slice` and at `erciyes_hn`, with the lock
 of the specification's limits and of the testbenches passing, and every check of the project's own passed on the
-same build (run record Release 1.1, `runs/release11.rst`). The commit that records the release differs from it only
-in `README.md` and `runs/`. Release 1.1 reorders the scan chains by the clock tree, joins a segment of the top's
+same build (run record Release 1.1, `runs/release11.rst`). The commits that record the release differ from it only
+in `README.md`, `runs/` and the layout figures of the integration notes and the grid plan, which no build step or
+check reads. Release 1.1 reorders the scan chains by the clock tree, joins a segment of the top's
 flops to each chain through a slice, and repairs hold with the kit's delay cells; its function is release 1.0's.
 Release 1.0 is commit 8ebf3bd (`runs/release.rst`), which still builds. The RTL was frozen at commit 70aeb7f; after
 it only simulation-only assertions changed, each netlist staying byte-identical (`runs/rtl_assertions_armed.rst`).
