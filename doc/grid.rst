@@ -55,15 +55,15 @@ and leakage power, which shows where a single busy slice sits worst on the grid.
    * - top cells, vectorless at an input activity of 0.2
      -
      -
-     - 18.1 mW
+     - 17.1 mW
    * - total, even storm
      -
      -
-     - 222 mW, 317 mA a rail
+     - 221 mW, 316 mA a rail
 
 The slice's 45 mW lies above its sign-off power (31.7 mW, of which 25.1 mW are its memories at their Liberty power
-and the specification's figures), so the estimate is the harder of the two. The top cells' 18.1 mW is the
-vectorless figure of the release 1.0 layout, because the estimate has not been run on the release 1.1 layout. The
+and the specification's figures), so the estimate is the harder of the two. The top cells' 17.1 mW is the
+vectorless figure of the release 1.1 layout (18.1 mW on release 1.0's, whose top had 12,000 cells more). The
 memories have typical views only, so every figure in this plan rests on estimates.
 
 Bumps
@@ -226,8 +226,8 @@ the top with the peak figures above and shows where a busy slice sits worst. It 
 takes 45 mW a slice against their 31.7 mW and every top input at an activity of 0.2. Each figure is the worst
 instance drop as a share of 0.7 V, and slice figures at the top are the drop at that slice's pins. The sign-off
 figures are those of the release 1.1 layout, which ``make signoff`` built from a clean clone of release 1.1 (the
-integration notes name its runs). The estimate has not been run on that layout, so its table gives the figures of
-the release 1.0 layout (commit 8ebf3bd). All of them rest on the memories' typical views and the specification's
+integration notes name its runs). The estimate ran on a build of the same layout stage inputs, whose final DEF files
+are byte-identical to the release build's. All of them rest on the memories' typical views and the specification's
 macro power, so they are estimates.
 
 The slice's own drop under the slice storm is 0.365% on VDD and 0.361% on VSS against its 0.6% (sign-off, slice),
@@ -317,41 +317,41 @@ their Liberty power and the specification's figure. The top's own cells differ b
      - ``u_slice2`` pins
      - ``u_slice3`` pins
    * - every slice at 45 mW (even storm)
-     - 1.93% / 1.84%
+     - 1.91% / 1.82%
      - 0.86% / 0.55%
-     - 0.65% / 0.64%
+     - 0.64% / 0.64%
      - 0.78% / 0.53%
      - 0.59% / 0.56%
    * - ``u_slice0`` at 45 mW, the others at 3 mW
-     - 1.86% / 1.72%
-     - 0.82% / 0.52%
+     - 1.83% / 1.70%
+     - 0.81% / 0.51%
      -
      -
      -
    * - ``u_slice1`` at 45 mW
-     - 1.79% / 1.75%
+     - 1.76% / 1.73%
      -
-     - 0.62% / 0.61%
+     - 0.62% / 0.60%
      -
      -
    * - ``u_slice2`` at 45 mW
-     - 1.75% / 1.63%
+     - 1.73% / 1.61%
      -
      -
      - 0.74% / 0.50%
      -
    * - ``u_slice3`` at 45 mW
-     - 1.75% / 1.63%
+     - 1.72% / 1.60%
      -
      -
      -
      - 0.56% / 0.52%
 
-``u_slice0`` sits worst on the grid, with 0.82% on VDD at its pins when it alone runs at its peak. A single slice at
-its peak drops its own pins by almost as much as the even storm does (0.82% against 0.86%), so the drop at a slice's
+``u_slice0`` sits worst on the grid, with 0.81% on VDD at its pins when it alone runs at its peak. A single slice at
+its peak drops its own pins by almost as much as the even storm does (0.81% against 0.86%), so the drop at a slice's
 pins comes mostly from that slice's own current, and the one-slice storm is no harder on the grid than the even one.
-The worst drop of the top lies at the die-to-die buffers in every case, in the estimate at ``u_d2d_out.u_rf_hi`` on
-VDD and ``u_d2d_out.u_rf_lo`` on VSS, and at sign-off at ``u_d2d_out.u_rf_hi`` on VDD and ``u_d2d_in.u_rf_hi`` on
-VSS. There the estimate reads 1.93% on the release 1.0 layout, over the top's 1.8%, while sign-off of the release
-1.1 layout, with the buffers' simulated activity, reads 1.035% on VDD and 0.999% on VSS. The estimate's margin is
-therefore not met, and the signed-off figure is.
+The worst drop of the top lies at the die-to-die buffers in every case: in the estimate at ``u_d2d_out.u_rf_hi`` on
+VDD and ``u_d2d_out.u_rf_lo`` on VSS under the even storm, and at sign-off at ``u_d2d_out.u_rf_hi`` on VDD and
+``u_d2d_in.u_rf_hi`` on VSS. There the estimate reads 1.91%, over the top's 1.8% (release 1.0's layout read 1.93%),
+while sign-off of the release 1.1 layout, with the buffers' simulated activity, reads 1.035% on VDD and 0.999% on
+VSS. The estimate's margin is therefore not met, and the signed-off figure is.

@@ -57,7 +57,7 @@ record Release 1.1). In the run column, "whole sign-off" is the level's release 
 | static drop, levels added | 2.4% at peak, 3% at 1.25 x peak | - | worst 1.03% at peak, 1.29% at 1.25 x peak (top cells); at slice pins 0.94% and 1.17% (`u_slice0`, VDD) | `make ir-budget`, both storms |
 | request to forward latency | at most 7 cycles | 5 cycles | - | slice bench, `latency` |
 | rates | one request and one forward a cycle a slice; one request a cycle on each request port | 1,000 and 1,000 per 1,000 cycles | `mreq` and `dreq` 1,000 per 1,000 cycles | benches, `storm` |
-| power at peak | - (grid plan estimate 222 mW) | 31.7 mW | 154.4 mW, each slice at its own 31.7 mW | whole sign-off, power |
+| power at peak | - (grid plan estimate 221 mW) | 31.7 mW | 154.4 mW, each slice at its own 31.7 mW | whole sign-off, power |
 | cells | about 25,000 a slice and 17,000 at the top, 117,000 placed | 24,545 synthesized, 27,883 placed | 21,689 synthesized, 26,480 placed; 138,012 placed in all | whole sign-off, size and placement |
 | macros | 24 SRAMs | 4 owner banks, 1 chain table | 4 die-to-die buffers; 24 in all | whole sign-off, macros |
 | memory test | all 24 macros through the TAP on the final netlist | - | 28 of 28 runs, 2,567 `clk` cycles | `make mbist-final` |
