@@ -215,4 +215,10 @@ Chains 0 to 15 hold 1,382 or 1,383 flops in their slice and 296 or 295 of the to
 16.8 us at 10 ns, against 3,252 in release 1.0. ``make netlist-checks`` shifted every chain on the final netlists
 with its traced length and polarity.
 
-RELEASE_CI
+CI
+--
+
+``.ci/run`` on a clean clone of b5f2b83, which records the release, with ``CI=true`` and an empty home, passed 8 of 8
+checks in 1,013 s (the top's function check the longest). The commits after it change only the grid plan, the README
+and this record. A clean clone of be4bc76, whose inputs to the checks are the release commit's, passed 8 of 8 in
+1,124 s.
