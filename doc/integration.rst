@@ -585,3 +585,6 @@ Known limits
 - The SPEF files of the three corners are one extraction.
 - The constraints time the ``func`` and ``shift`` modes only. Capture, with ``test_mode`` high and ``scan_en`` low,
   has no mode of its own.
+- No capture pattern is generated or simulated here. The capture procedure and the flops to mask at unload
+  (section Test) follow from the review of the scan plan (design review, findings S-2 and S-3), and the flops
+  behind the memories' read data and the TAP's controls lose their capture coverage.
