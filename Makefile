@@ -17,6 +17,7 @@ endef
 -include tools/*.mk
 -include model/model.mk
 -include flow/flow.mk
+-include eco/eco.mk
 
 .PHONY: all test model signoff handoff
 all: final-hn_slice views-hn_slice final-erciyes_hn gds-erciyes_hn

@@ -576,13 +576,20 @@ Known limits
   free late. Both survive again in the mutants checks of the release 1.1 layout's runs (sign-off, top and
   sign-off, slice).
 - The pending list of sign-off (``signoff/pending``) holds one row of the project's own, the slice's power miss
-  at the storm (``release-1.1:slice_power_mw``). No check of either level is left open there, and no row starts
+  at the storm (``release_1_1_slice_power_mw``; release 1.1 named it ``release-1.1:slice_power_mw``). No check of either level is left open there, and no row starts
   with ``tool:``.
 - The memories have no layout in the kit, so both GDS files hold them as empty cells, to be replaced by their own
   layouts.
 - The timing models leave out path exceptions with ``-to`` or ``-through`` (the crossings' ``set_max_delay``), so
   they time those paths tighter than the SDC does. The netlist, SPEF and SDC give the exact figures.
 - The SPEF files of the three corners are one extraction.
+- Sign-off times both levels without crosstalk, and since release 1.1 the router's own cures against coupling are
+  turned off at both levels. The router's coupling-aware timer was run on the release 1.1 layouts as an estimate,
+  not as sign-off (run record Coupling-aware timing estimate). It takes the slice's setup at SS from +63.9 ps (flow,
+  slice) to -93.3 ps on 614 ends, all launched from seven registers, and its hold at FF from +8.6 ps to -7.0 ps on
+  9 ends reached from input ports. The top's setup at SS still meets, at +41.8 ps against +148.2 ps (flow, top), and
+  its hold at FF falls from +8.4 ps to -11.5 ps on 18 ends, 16 of them reached from input ports. Noise on quiet nets
+  is not analysed.
 - The constraints time the ``func`` and ``shift`` modes only. Capture, with ``test_mode`` high and ``scan_en`` low,
   has no mode of its own.
 - No capture pattern is generated or simulated here. The capture procedure and the flops to mask at unload

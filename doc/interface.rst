@@ -372,7 +372,7 @@ entry wins.
    * - 0x0000
      - ``ID``
      - read
-     - 0x484E0001
+     - 0x484E0002
      - block identity and version
    * - 0x0004
      - ``CTRL``
@@ -406,6 +406,12 @@ entry wins.
      - read, write to clear
      - 0
      - forwards (``GRANT``, ``SNP_FWD``) sent by slice s, wrapping
+   * - 0x0040
+     - ``PARITY_COUNT``
+     - read, write to clear
+     - 0
+     - ``dreq`` requests that failed their parity check in the ingress buffer and were dropped (the events that set
+       ``PARITY_ERR``), saturating at 2^32 - 1
    * - 0x0100 + 4 i
      - ``REMAP`` i
      - read, write
@@ -417,6 +423,10 @@ sets ``CFG_REFUSED``. A ``dreq`` message's ``src`` is replaced by 64 + i of the 
 message without a matching entry is dropped and sets ``REMAP_MISS`` (an ``ACQ`` so dropped is never answered, and an
 ``ACK`` so dropped does not count in ``DROP_COUNT``). A
 ``drsp`` message's ``dst`` (64 + i) is replaced by entry i's remote ID, and its parity is computed afresh.
+
+Release 1.2 adds ``PARITY_COUNT`` and reads version 2 in ``ID``. Release 1.1 reads 0x484E0001 in ``ID`` and zero
+at 0x0040, where a write does nothing. Like the other counters, ``PARITY_COUNT`` is cleared by the core reset and kept
+through a reset of the register port alone.
 
 Test access port
 ----------------

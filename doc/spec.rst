@@ -455,6 +455,81 @@ Chains 16, 17 and 19 hold the rest of the top's ``clk`` flops, and chain 18 the 
 a slice's last flop to the first flop of its segment crosses from the slice's own tree to the top's, and hold repair
 at the top mends it where it needs delay. No lock-up latch is used, because every link stays within one clock.
 
+ECO 1
+-----
+
+Release 1.2 adds the ``PARITY_COUNT`` register and reads version 2 in ``ID`` (interface document, Register port).
+The change comes after release 1.1 was signed off, so it is made on release 1.1's routed top database as a
+production ECO. The slice, the ports and pins, the outline and the place of every cell of release 1.1 stay as they
+are. The RTL and testbench of release 1.1 also stay, and the ECO's changes to the register block, the reference model
+and the testbench are kept as patches that the build applies to copies.
+
+Synthesis of the patched RTL gives the cells of the change. Its registers keep their names, so the ECO stage finds
+every register whose next state changed by comparing each register's input cone in the two synthesized netlists,
+matched from the registers, ports and macro pins that bound it. It copies the cones that changed into the database,
+reuses every gate of the release whose function and inputs match, and leaves the gates that lose their last load in
+place, unconnected at the output. Fill cells make room for the new cells, and the fill is put back afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - logic
+     - a 32-bit saturating counter with its carry and saturation lookahead (34 flops), the address decode flop of
+       0x0040, and the read multiplexer's new input ahead of ``u_csr.rdata_c``; about 200 to 300 cells
+   * - place
+     - in the spine's north half, between the ingress buffer's check stage (y 113 to 151 um), which sends the
+       parity event, and the register block (y 180 to 226 um), which reads the count; each new cell is put at the
+       mean of the pins that it connects to and then legalized into free sites, with every cell of the release
+       locked, so no cell of the release moves
+   * - clock
+     - ``clk`` without a gate, as for the other counters; each new flop joins the nearest leaf of the ``clk`` tree
+       whose buffer drives flops of the register block, so that no new clock buffer is needed
+   * - reset
+     - the core reset, a synchronous clear like the other counters' (the register port reset does not reach it)
+   * - scan
+     - the new flops are scan flops in the ``clk`` domain; they are stitched in the order of their places into the
+       ``clk`` chain whose link lies nearest to them, which then holds at most 1,678 + 35 = 1,713 flops, under the
+       1,750 of the Test section
+   * - increment
+     - from the check stage's flops through the parity XOR and ``check_valid`` to the enable of 34 flops, and the
+       16-bit half adders with the lookahead, in one 1.25 ns cycle; the twelve counters of release 1.1 have the same
+       structure and meet setup with more than 100 ps to spare
+   * - read-out
+     - the count enters the read multiplexer under the registered decode of 0x0040, and the read data register
+       takes it in the execute cycle, as for the other counters
+   * - repair and routing
+     - timing and slew repair only on the nets that the change touches, hold repair on the new flops' paths; the new
+       and touched nets are routed incrementally, and the rest keeps its wires
+
+Sign-off judges the ECO under a configuration of its own, against the top's limits, with the patched RTL and
+testbench. Its ``frozen`` check compares the final layout with release 1.1's routed top: ports, pins, pin order, the
+outline and the place of every cell of the release. The targets of ECO 1 are those of release 1.1 but for the
+following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - ECO 1
+   * - cells added
+     - none
+     - at most 600
+   * - setup at SS, ``func``, top
+     - +145.3 ps
+     - at least +100 ps
+   * - hold at FF, top
+     - +7.5 ps
+     - at least +5 ps
+   * - longest ``clk`` scan chain
+     - 1,678
+     - at most 1,750, with the new flops in a chain
+   * - power at the storm, block
+     - 154.418 mW
+     - at most 154.72 mW
+
 Verification
 ------------
 

@@ -1,0 +1,62 @@
+# ECO 1 (release 1.2): the patched RTL, reference model and testbench are copies of rtl/ and tb/ under build/, with
+# the patches in eco/ applied; rtl/ and tb/ stay release 1.1's
+ECO1 := erciyes_hn_eco1
+ECO1_SRC := build/$(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/rtl/*.patch eco/tb/*.patch))
+
+$(call content_stamp,build/$(ECO1)/stamps/src.sum,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO1_PATCHES))
+
+$(ECO1_SRC)/applied: build/$(ECO1)/stamps/src.sum
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	cp rtl/*.sv $(ECO1_SRC)/rtl/
+	cp tb/*.sv $(ECO1_SRC)/tb/
+	for patch in $(ECO1_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || { rm -rf $(ECO1_SRC); exit 1; }; \
+	done
+	touch $@
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO1_SRC)/applied
+
+# the patch: the patched RTL's synthesized netlist against the release's routed one
+ECO1_START := build/erciyes_hn/final/erciyes_hn.odb
+ECO1_LIBS = $(ASAP7_SS_LIBS) $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib build/hn_slice/views/hn_slice_slow.lib
+
+build/$(ECO1)/patch/patch.tcl: $(ECO1_SYNTH) $(ECO1_START) build/hn_slice/views/hn_slice_slow.lib \
+  scripts/eco_patch.py scripts/netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_patch.py --start build/erciyes_hn/final/erciyes_hn.v --new $(ECO1_SYNTH) --top erciyes_hn \
+	  $(addprefix --lib ,$(ECO1_LIBS)) --box hn_slice --box fakeregfile_128x64 --inserted 'scan_out*' \
+	  --tcl $@ --report $(@D)/report.txt || { rm -f $@; exit 1; }
+
+# the ECO stage on the release's routed top, then the top's own final stage in the ECO's folder
+ECO1_FLOW := $(FLOW_LIB_ALL) flow/lib/eco.tcl flow/erciyes_hn/setup.tcl flow/erciyes_hn/slices.tcl \
+  $(wildcard flow/$(ECO1)/*.tcl) constraints/erciyes_hn_func.sdc
+$(call content_stamp,build/$(ECO1)/stamps/eco.sum,$(ECO1_FLOW))
+$(call content_stamp,build/$(ECO1)/stamps/final.sum,$(ECO1_FLOW) flow/erciyes_hn/final.tcl)
+
+build/$(ECO1)/eco/erciyes_hn.odb: build/$(ECO1)/stamps/eco.sum build/$(ECO1)/patch/patch.tcl $(ECO1_START)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@start=$$(date +%s); \
+	FLOW_TRIAL=flow/$(ECO1)/setup.tcl $(PNR) -log $(@D)/eco.log flow/$(ECO1)/eco.tcl || { rm -f $@; exit 1; }; \
+	echo "eco stage: $$(( $$(date +%s) - start )) s at $(PNR_THREADS) threads" | tee $(@D)/wall_time.txt
+
+build/$(ECO1)/final/erciyes_hn.odb: build/$(ECO1)/stamps/final.sum build/$(ECO1)/eco/erciyes_hn.odb
+	@mkdir -p $(@D)
+	@rm -f $@
+	FLOW_TRIAL=flow/$(ECO1)/setup.tcl $(PNR) -log $(@D)/final.log flow/erciyes_hn/final.tcl || { rm -f $@; exit 1; }
+
+build/$(ECO1)/final/erciyes_hn.gds: build/$(ECO1)/final/erciyes_hn.odb build/hn_slice/final/hn_slice.gds \
+  build/hn_slice/views/hn_slice.lef flow/lib/stream_gds.py
+	$(PYTHON) flow/lib/stream_gds.py --def build/$(ECO1)/final/erciyes_hn.def --lyt $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --lef $(call STREAM_LEFS,fakeregfile_128x64) build/hn_slice/views/hn_slice.lef \
+	  --gds $(STREAM_GDS) build/hn_slice/final/hn_slice.gds \
+	  --black-box '^fake(ram|regfile)_' --out $@ || { rm -f $@; exit 1; }
+
+.PHONY: eco1-patch eco1 eco1-final
+eco1-patch: build/$(ECO1)/patch/patch.tcl
+eco1: build/$(ECO1)/eco/erciyes_hn.odb
+eco1-final: build/$(ECO1)/final/erciyes_hn.gds
