@@ -8,13 +8,15 @@
 #   make scan-sim-broken, xprop-broken, mbist-broken    a bad input each; they pass only when the check fails
 #   make assert-rejects                            the RTL assertions on directed bad inputs (tests/cases/asserts)
 # SLICE_NETLIST and TOP_NETLIST choose the netlists: the final ones once they exist, else the placed ones.
+# TOP_DESIGN names the top's design description for its RTL runs, CHECKS_DIR the results folder.
 
 SIM_THREADS ?= 4
 SIM := poppy sim --threads $(SIM_THREADS)
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 
 SLICE_NETLIST ?= $(firstword $(wildcard build/hn_slice/final/hn_slice.v) build/hn_slice/place/hn_slice.v)
 TOP_NETLIST ?= $(firstword $(wildcard build/erciyes_hn/final/erciyes_hn.v) build/erciyes_hn/place/erciyes_hn.v)
+TOP_DESIGN ?= design.json
 
 # cell models come from the Liberty functions; the clock gate and the macros have models of their own
 SIM_CLOCK_GATE := tests/models/ICGx1_ASAP7_75t_R.v
@@ -97,7 +99,7 @@ printf '%-30s %-5s %4s s  %s\n' $(1) $$verdict $$(( $$(date +%s) - start )) "$${
 endef
 
 xprop_slice_rtl = $(call sim_rtl,designs/hn_slice.json)
-xprop_top_rtl = $(call sim_rtl,design.json)
+xprop_top_rtl = $(call sim_rtl,$(TOP_DESIGN))
 xprop_top_gate = $(SIM_GATE) $(SLICE_NETLIST) $(TOP_NETLIST)
 
 xprop: $(SIM_CELLS)
