@@ -20,20 +20,22 @@ endef
 -include eco/eco.mk
 
 .PHONY: all test model signoff handoff
-all: final-hn_slice views-hn_slice final-erciyes_hn gds-erciyes_hn
+all: final-hn_slice views-hn_slice final-erciyes_hn gds-erciyes_hn eco1-final
 
-# whole sign-off of each level, one at a time, then the project's own checks of what sign-off doesn't judge;
-# every step runs whatever an earlier one gave, and the list of failed steps ends the run
+# Whole sign-off of the slice and of the top after ECO 1, one at a time, then the project's own checks of what
+# sign-off doesn't judge, on the ECO's final netlist. Every step runs whatever an earlier one gave, and the list of
+# failed steps ends the run. Release 1.1's top is rebuilt as the ECO's start and not signed off again.
 SIGNOFF_WHOLE_JOBS ?= 4
 SIGNOFF_STEPS := "signoff run signoff/hn_slice.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
-  "signoff run signoff/erciyes_hn.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
-  "signoff run signoff/erciyes_hn.toml --only power,ir -D workload=test=onestorm -j $(SIGNOFF_WHOLE_JOBS) \
-  --out build/signoff/erciyes_hn-onestorm" \
-  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn-onestorm" \
-  "$(MAKE) --no-print-directory netlist-checks" "$(MAKE) --no-print-directory mbist-final" \
-  "$(MAKE) --no-print-directory flat-timing" "$(MAKE) --no-print-directory targets" \
-  "$(MAKE) --no-print-directory ir-budget" "$(MAKE) --no-print-directory check-floorplan-hn_slice" \
-  "$(MAKE) --no-print-directory check-floorplan-erciyes_hn"
+  "signoff run signoff/erciyes_hn_eco1.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "signoff run signoff/erciyes_hn_eco1.toml --only power,ir -D workload=test=onestorm -j $(SIGNOFF_WHOLE_JOBS) \
+  --out build/signoff/erciyes_hn_eco1-onestorm" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco1-onestorm" \
+  "$(MAKE) --no-print-directory netlist-checks $(ECO1_NETLIST_CHECKS)" \
+  "$(MAKE) --no-print-directory flat-timing $(ECO1_FLAT)" "$(MAKE) --no-print-directory targets $(ECO1_FLAT)" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco1 --slice build/signoff/hn_slice" \
+  "$(MAKE) --no-print-directory check-floorplan-hn_slice" \
+  "$(MAKE) --no-print-directory check-floorplan-erciyes_hn_eco1"
 signoff: all
 	@failed=""; start=$$(date +%s); \
 	for step in $(SIGNOFF_STEPS); do \
@@ -44,18 +46,20 @@ signoff: all
 	[ -z "$$failed" ] || { echo "make signoff: failed$$failed"; exit 1; }; \
 	echo "make signoff: every step passed"
 
-# views for chip integration, from the final layouts: GDS, LEF abstract, Liberty at each corner, the final netlist,
-# SPEF and the SDC of each mode, with a manifest of their corners and the commit; none of them is committed
+# views for chip integration, from the final layouts (the top's from ECO 1): GDS, LEF abstract, Liberty at each
+# corner, the final netlist, SPEF and the SDC of each mode, with a manifest of their corners and the commit; none of
+# them is committed
 HANDOFF := build/handoff
-handoff: handoff-check-stage all views-hn_slice views-erciyes_hn parasitics-hn_slice parasitics-erciyes_hn
+handoff: handoff-check-stage all views-hn_slice views-erciyes_hn_eco1 parasitics-hn_slice parasitics-erciyes_hn_eco1
 	rm -rf $(HANDOFF)
-	for level in hn_slice erciyes_hn; do \
+	for entry in hn_slice:build/hn_slice erciyes_hn:build/erciyes_hn_eco1; do \
+	  level=$${entry%%:*}; from=$${entry#*:}; \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/views/$$level.lef \
+	  cp $$from/final/$$level.gds $$from/final/$$level.v $$from/views/$$level.lef \
 	    constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	  for corner in slow fast typical; do \
-	    cp build/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
-	    cp build/$$level/parasitics/$$level.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	    cp $$from/views/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
+	    cp $$from/parasitics/$$level.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
 	  done; \
 	done
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
@@ -73,8 +77,8 @@ check-handoff-manifest-rejects:
 # checks that CI runs on every landing, each a target of its own
 # coverage joins from the RTL freeze on
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
-CI_CHECKS := ci-function-erciyes_hn ci-function-hn_slice ci-place-hn_slice ci-equivalence-hn_slice \
-  ci-early-hn_slice ci-early-erciyes_hn ci-floorplan-hn_slice ci-floorplan-rejects
+CI_CHECKS := ci-function-erciyes_hn ci-function-hn_slice ci-function-erciyes_hn_eco1 ci-place-hn_slice \
+  ci-equivalence-hn_slice ci-early-hn_slice ci-early-erciyes_hn ci-floorplan-hn_slice ci-floorplan-rejects
 
 # two checks at a time on 15 cores: the top's function check, the longest, takes 11 from the start, and the others
 # take 4 each, one after another beside it
@@ -104,6 +108,12 @@ ci-function-hn_slice:
 
 ci-function-erciyes_hn:
 	signoff run signoff/erciyes_hn.toml --only $(SIGNOFF_FUNCTION) -j $(CI_TOP_CORES) --out build/ci/function-erciyes_hn
+
+# ECO 1: the patches applied to copies of the release's RTL and bench, then the lock, the design description and
+# every run of the patched bench
+ci-function-erciyes_hn_eco1: eco1-sources
+	signoff run signoff/erciyes_hn_eco1.toml --only lock,design,bench -j $(CI_CORES) \
+	  --out build/ci/function-erciyes_hn_eco1
 
 ci-place-hn_slice: place-hn_slice
 

@@ -60,3 +60,48 @@ build/$(ECO1)/final/erciyes_hn.gds: build/$(ECO1)/final/erciyes_hn.odb build/hn_
 eco1-patch: build/$(ECO1)/patch/patch.tcl
 eco1: build/$(ECO1)/eco/erciyes_hn.odb
 eco1-final: build/$(ECO1)/final/erciyes_hn.gds
+
+# floorplan and scan check of the ECO's final layout: the chains traced through the slices, the longest at most 1,750
+.PHONY: check-floorplan-erciyes_hn_eco1
+check-floorplan-erciyes_hn_eco1: build/$(ECO1)/final/erciyes_hn.odb build/erciyes_hn/floorplan/south_pins.txt
+	$(PYTHON) scripts/check_floorplan.py --level erciyes_hn --stage final \
+	  --def build/$(ECO1)/final/erciyes_hn.def --setup flow/erciyes_hn/setup.tcl \
+	  --south-pins build/erciyes_hn/floorplan/south_pins.txt \
+	  --block-def build/hn_slice/final/hn_slice.def --block-setup flow/hn_slice/setup.tcl
+
+-include eco/formal/formal.mk
+
+# pictures of the ECO's stages, and the top's hand-off views and parasitics from its final layout
+build/$(ECO1)/%/erciyes_hn.png: build/$(ECO1)/%/erciyes_hn.odb flow/lib/picture.tcl
+	FLOW_TRIAL=flow/$(ECO1)/setup.tcl FLOW_DESIGN=erciyes_hn FLOW_STAGE=$* FLOW_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  $(PICTURE) flow/lib/picture.tcl
+
+$(call content_stamp,build/$(ECO1)/stamps/views.sum,$(FLOW_LIB) flow/lib/views.tcl flow/erciyes_hn/setup.tcl \
+  flow/$(ECO1)/setup.tcl constraints/erciyes_hn_func.sdc)
+
+build/$(ECO1)/views/erciyes_hn_%.lib: build/$(ECO1)/final/erciyes_hn.odb build/$(ECO1)/stamps/views.sum \
+  build/hn_slice/views/hn_slice_%.lib
+	@mkdir -p build/$(ECO1)/views
+	FLOW_TRIAL=flow/$(ECO1)/setup.tcl FLOW_DESIGN=erciyes_hn FLOW_STAGE=final FLOW_CORNER=$* \
+	  $(PNR) -log build/$(ECO1)/views/$*.log flow/lib/views.tcl || { rm -f $@; exit 1; }
+
+build/$(ECO1)/views/erciyes_hn.lef: build/$(ECO1)/views/erciyes_hn_slow.lib
+
+$(call content_stamp,build/$(ECO1)/stamps/parasitics.sum,$(FLOW_LIB) flow/lib/parasitics.tcl flow/erciyes_hn/setup.tcl \
+  flow/$(ECO1)/setup.tcl)
+
+build/$(ECO1)/parasitics/erciyes_hn.spef: build/$(ECO1)/final/erciyes_hn.odb build/$(ECO1)/stamps/parasitics.sum
+	@mkdir -p $(@D)
+	FLOW_TRIAL=flow/$(ECO1)/setup.tcl FLOW_DESIGN=erciyes_hn FLOW_STAGE=final FLOW_SPEF=$@ \
+	  $(PNR) -log $(@D)/parasitics.log flow/lib/parasitics.tcl || { rm -f $@; exit 1; }
+
+.PHONY: views-erciyes_hn_eco1 parasitics-erciyes_hn_eco1 eco1-pictures
+views-erciyes_hn_eco1: build/$(ECO1)/views/erciyes_hn.lef \
+  $(foreach corner,slow fast typical,build/$(ECO1)/views/erciyes_hn_$(corner).lib)
+parasitics-erciyes_hn_eco1: build/$(ECO1)/parasitics/erciyes_hn.spef
+eco1-pictures: build/$(ECO1)/eco/erciyes_hn.png build/$(ECO1)/final/erciyes_hn.png
+
+# the project's own checks on the ECO's final netlist, each in its own results folder
+ECO1_NETLIST_CHECKS := TOP_NETLIST=build/$(ECO1)/final/erciyes_hn.v TOP_DESIGN=designs/$(ECO1).json \
+  CHECKS_DIR=build/checks-eco1
+ECO1_FLAT := FLAT_TOP_OUT=build/signoff/$(ECO1) FLAT_DIR=build/flat-eco1

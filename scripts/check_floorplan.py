@@ -21,6 +21,7 @@ UTILIZATION = {
     (SLICE, "place"): (52.0, 57.0),
     (TOP, "floorplan"): (0.0, 65.0),
     (TOP, "place"): (0.0, 65.0),
+    (TOP, "final"): (0.0, 65.0),
 }
 MAX_LAYER = {SLICE: "M6", TOP: "M7"}
 MAX_CHANNEL_UM = 12.0
@@ -219,7 +220,7 @@ def check_layers(report, level, settings, design):
 
 def check_placement(report, design, masters, stage):
     unplaced = sorted(name for name, component in design["components"].items() if not component["placed"])
-    if stage == "place":
+    if stage in ("place", "final"):
         report.line(not unplaced, "placed", f"{len(unplaced)} unplaced instances {unplaced[:5]}")
     unknown = sorted({component["master"] for component in design["components"].values()} - set(masters))
     if unknown:
@@ -336,7 +337,7 @@ def check_slice(report, settings, design, masters, stage):
         orient = design["components"][name]["orient"]
         report.line(orient == "FN", "table_orientation", f"{name} {orient}, pins facing the pin edge (MY)")
 
-    if stage == "place":
+    if stage in ("place", "final"):
         check_chains(report, design, masters, SCAN_CHAINS[SLICE], {})
 
 
@@ -391,7 +392,7 @@ def check_top(report, settings, design, masters, stage, south_order, block_lengt
     report.line(len(buffers) == 4 and not in_spine and len(south_half) == 4, "buffer_placement",
                 f"{len(buffers)} die-to-die buffer macros, {len(in_spine)} outside the spine, {len(south_half)} in its south half")
 
-    if stage == "place":
+    if stage in ("place", "final"):
         check_chains(report, design, masters, SCAN_CHAINS[TOP], {"slices": set(slices), "block_lengths": block_lengths})
 
 
@@ -512,7 +513,8 @@ def main():
     parser.add_argument("--level", required=True, choices=[SLICE, TOP])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--setup", required=True, help="the level's settings, flow/LEVEL/setup.tcl")
-    parser.add_argument("--stage", required=True, choices=["floorplan", "place"], help="chains are stitched from place on")
+    parser.add_argument("--stage", required=True, choices=["floorplan", "place", "final"],
+                        help="chains are stitched from place on; final is the top after an ECO")
     parser.add_argument("--south-pins", help="generated south pin order (top level)")
     parser.add_argument("--block-def", help="the slice's DEF, whose chains count into the top's (top level)")
     parser.add_argument("--block-setup", default="flow/hn_slice/setup.tcl", help="the slice's settings, for --block-def")
