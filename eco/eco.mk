@@ -105,3 +105,8 @@ eco1-pictures: build/$(ECO1)/eco/erciyes_hn.png build/$(ECO1)/final/erciyes_hn.p
 ECO1_NETLIST_CHECKS := TOP_NETLIST=build/$(ECO1)/final/erciyes_hn.v TOP_DESIGN=designs/$(ECO1).json \
   CHECKS_DIR=build/checks-eco1
 ECO1_FLAT := FLAT_TOP_OUT=build/signoff/$(ECO1) FLAT_DIR=build/flat-eco1
+
+# the ECO's region, its new cells highlighted
+build/$(ECO1)/final/eco_region.png: build/$(ECO1)/final/erciyes_hn.odb flow/$(ECO1)/picture.tcl
+	FLOW_RESOLUTION=0.06 FLOW_PICTURE=$@ $(PICTURE) flow/$(ECO1)/picture.tcl
+eco1-pictures: build/$(ECO1)/final/eco_region.png

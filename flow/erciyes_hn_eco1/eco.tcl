@@ -40,6 +40,7 @@ remove_fillers
 set start_insts [$block getInsts]
 lassign [eco_apply_patch $block $eco_cells $eco_nets $eco_connections $eco_rewired] added losing
 eco_place $block $added $start_places
+lappend added {*}[eco_isolate_taps $block $added $eco_tap_reach $eco_tap_buffer]
 eco_join_clocks $block $eco_clock_peers
 set flops [lmap record $eco_cells { expr {[lindex $record 2] eq "register" ? [lindex $record 0] : [continue]} }]
 eco_join_scan $block $flops [stage_dir eco]/reports/scan.txt

@@ -2,7 +2,8 @@
 #   eco_apply_patch BLOCK CELLS NETS CONNECTIONS REWIRED   the patch that scripts/eco_patch.py wrote; returns the new
 #                                                          cells and the nets that lost a load
 #   eco_place BLOCK CELLS START   each new cell at the mean of its neighbours, then legalized with the start locked
-#   eco_join_clocks BLOCK PEERS   each new flop on the leaf of its nearest routed flop of the same clock
+#   eco_isolate_taps BLOCK CELLS REACH BUFFER   a buffer beside the driver of a start net read far away
+#   eco_join_clocks BLOCK PEERS   each new flop on the leaf of its nearest routed flop of the same clock with room
 #   eco_join_scan BLOCK FLOPS REPORT   the new flops into the nearest clk chain, in order of place
 #   eco_unroute BLOCK NETS        the touched nets lose their wires
 #   eco_report_start BLOCK START REPORT   start cells moved, resized or removed
@@ -151,24 +152,41 @@ proc eco_place {block added start} {
   puts "eco: new cells legalized, [format %.2f [lindex [lsort -real $moves] end]] um the longest move"
 }
 
+# A leaf takes new flops only while it drives fewer sinks than the start's largest leaf, so that no leaf's load
+# and clock slew grow past what the tree was built for.
 proc eco_join_clocks {block peers} {
   set insts [eco::by_plain_name [$block getInsts]]
+  set limit 0
+  foreach record $peers {
+    foreach peer_name [lindex $record 1] {
+      set net [[[dict get $insts $peer_name] findITerm CLK] getNet]
+      set limit [expr {max($limit, [llength [$net getITerms]] - 1)}]
+    }
+  }
   foreach record $peers {
     lassign $record name names
     set flop [dict get $insts $name]
     set place [eco::centre $flop]
-    set best ""
+    set ranked {}
     foreach peer_name $names {
       set peer [dict get $insts $peer_name]
-      set distance [eco::distance $place [eco::centre $peer]]
-      if {$best eq "" || $distance < $best_distance} {
+      lappend ranked [list [eco::distance $place [eco::centre $peer]] $peer]
+    }
+    set best ""
+    foreach entry [lsort -integer -index 0 $ranked] {
+      set peer [lindex $entry 1]
+      if {[llength [[[$peer findITerm CLK] getNet] getITerms]] - 1 < $limit} {
         set best $peer
-        set best_distance $distance
+        break
       }
+    }
+    if {$best eq ""} {
+      error "eco: every leaf of $name's clock drives $limit sinks"
     }
     [$flop findITerm CLK] connect [[$best findITerm CLK] getNet]
     [$flop findITerm SE] connect [[$best findITerm SE] getNet]
   }
+  puts "eco: new flops on leaves of fewer than $limit sinks"
 }
 
 # the scan input fed by a flop's output, past the hold buffers of the link
@@ -355,4 +373,67 @@ proc eco_restore_start {block start} {
     odb::dbWire_destroy [$net getWire]
   }
   puts "eco: $restored start cells put back, [dict size $nets] more nets to route"
+}
+
+# A start net that the patch also reads far from its driver gets a buffer beside the driver for the new loads, so
+# that the start's own path keeps its load and slew. Returns the buffers, to be placed with the other new cells.
+proc eco_isolate_taps {block added reach buffer_cell} {
+  set dbu [$block getDefUnits]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set buffers {}
+  set nets {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} continue
+      if {[string match eco1_* [$net getName]]} continue
+      dict lappend nets [$net getName] $iterm
+    }
+  }
+  dict for {name loads} $nets {
+    set net [[lindex $loads 0] getNet]
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [lsearch -exact $added [$driver getInst]] >= 0 || [[$driver getInst] isBlock]} continue
+    lassign [eco::centre [$driver getInst]] x y
+    set far 0
+    foreach load $loads {
+      if {[eco::distance [list $x $y] [eco::centre [$load getInst]]] > $reach * $dbu} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    set index [expr {[llength $buffers] + 1}]
+    set buffer [odb::dbInst_create $block $master eco1_tap$index]
+    set tap [odb::dbNet_create $block eco1_tap_net$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tap
+    foreach load $loads {
+      $load disconnect
+      $load connect $tap
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+  }
+
+  # only the buffers move into free sites
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $buffers] start nets read far from their drivers get a buffer for the new loads"
+  return $buffers
 }

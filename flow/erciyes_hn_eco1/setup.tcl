@@ -8,3 +8,8 @@ set eco_patch build/erciyes_hn_eco1/patch/patch.tcl
 # keeps the top's 2 ps.
 set eco_setup_margin 110
 set eco_hold_margin 2
+
+# A start net that the patch reads more than 20 um from its driver feeds the new loads through a buffer placed
+# beside the driver, which keeps the start's paths on that net as they were.
+set eco_tap_reach 20
+set eco_tap_buffer BUFx2_ASAP7_75t_R
