@@ -403,6 +403,104 @@ def functional_matches(roots, start, new, routed, args):
     return matches
 
 
+def cone(design, net, limit=4000):
+    """Nets of a net's input cone, up to registers, ports and macros."""
+    found = []
+    seen = set()
+    stack = [net]
+    while stack and len(found) < limit:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        found.append(net)
+        kind, *rest = design.source(net)
+        if kind == "gate":
+            instance, pin = rest
+            for name, nets in instance.pins.items():
+                if design.pins_of(instance).get(name) != "output" and nets:
+                    stack.append(nets[0])
+    return found
+
+
+def find_corrections(changed, new_registers, start, new, args):
+    """Endpoints whose new function N equals (S ? X : O ^ T), with O the release's function, S an output of a new
+    register in either polarity, and X and T nets of N's cone (T may be absent): found by random simulation,
+    kept where the SMT solver proves the identity."""
+    register_outputs = set()
+    for instance in new_registers:
+        for pin, nets in instance.pins.items():
+            if new.pins_of(instance).get(pin) == "output":
+                register_outputs.update(nets)
+    found = {}
+    for name, pin, bit, net in changed:
+        if not name:
+            continue
+        new_vector = new.vector(net, terms, MASK)
+        old_vector = start.vector(start_net(start, name, pin, bit), terms, MASK)
+        nets = cone(new, net)
+        values = [(candidate, new.vector(candidate, terms, MASK)) for candidate in nets
+                  if new.source(candidate)[0] == "term"]
+        small = sorted(((candidate, new.vector(candidate, terms, MASK)) for candidate in nets if candidate != net),
+                       key=lambda entry: len(cone(new, entry[0])))
+        for select in nets:
+            if select not in register_outputs:
+                continue
+            for polarity in (1, 0):
+                active = new.vector(select, terms, MASK) if polarity else ~new.vector(select, terms, MASK) & MASK
+                value = next(((candidate, 1) for candidate, vector in values
+                              if (vector ^ new_vector) & active == 0), None) or \
+                    next(((candidate, 0) for candidate, vector in values
+                          if (~vector ^ new_vector) & active & MASK == 0), None)
+                if value is None:
+                    continue
+                difference = (new_vector ^ old_vector) & ~active & MASK
+                term = None
+                if difference:
+                    term = next((candidate for candidate, vector in small
+                                 if (vector ^ new_vector ^ old_vector) & ~active & MASK == 0), None)
+                    if term is None:
+                        continue
+                found[(name, pin, bit)] = (select, polarity, value, term, net)
+                break
+            if (name, pin, bit) in found:
+                break
+    if not found:
+        return {}
+
+    variables = VARIABLES
+
+    def variable(description):
+        if description not in variables:
+            variables[description] = f"v{len(variables)}"
+        return variables[description]
+
+    queries = []
+    for (name, pin, bit), (select, polarity, (value, value_polarity), term, net) in found.items():
+        old = start.smt_name(start_net(start, name, pin, bit), variable)
+        condition = new.smt_name(select, variable)
+        condition = condition if polarity else f"(not {condition})"
+        kept = old if term is None else f"(xor {old} {new.smt_name(term, variable)})"
+        value = new.smt_name(value, variable)
+        value = value if value_polarity else f"(not {value})"
+        queries.append(f"(xor {new.smt_name(net, variable)} (ite {condition} {value} {kept}))")
+    lines = [f"(declare-const {name} Bool)" for name in variables.values()]
+    lines += start.definitions + new.definitions
+    for query in queries:
+        lines += ["(push 1)", f"(assert {query})", "(check-sat)", "(pop 1)"]
+    path = f"{args.report}.corrections.smt2"
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    result = subprocess.run([args.solver, f"-T:{args.solver_seconds}", path], capture_output=True, text=True)
+    verdicts = result.stdout.split()
+    if len(verdicts) != len(queries) or any(verdict not in ("sat", "unsat", "unknown") for verdict in verdicts):
+        raise ValueError(f"the SMT solver gave {len(verdicts)} verdicts for {len(queries)} queries "
+                         f"(exit {result.returncode}): {result.stdout[-300:]} {result.stderr[-300:]}")
+    proved = {key: entry[:4] for (key, entry), verdict in zip(found.items(), verdicts) if verdict == "unsat"}
+    print(f"endpoints patched ahead of the release's cone: {len(found)} found by simulation, {len(proved)} proved")
+    return proved
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -537,11 +635,39 @@ def main():
             if pin in CLOCK_PINS:
                 continue
             connections.append((instance.name, pin, realize(net)))
+    # an endpoint whose new function is the release's under a select, with a correction term, gets one
+    # multiplexer ahead of it and keeps the release's cone; the others get their new cones
+    corrections = find_corrections(changed, new_registers, start, new, args)
+    shared = {}
+
+    def gate(cell, pins, output="Y"):
+        name = new_name("cell")
+        cells.append((name, cell, ""))
+        net = f"{args.prefix}net{len(nets) + 1}"
+        nets.append(net)
+        connections.append((name, output, net))
+        for pin, value in pins.items():
+            connections.append((name, pin, value))
+        return net
+
     rewired = []
     for name, pin, bit, net in changed:
         if pin in CLOCK_PINS:
             raise ValueError(f"the clock of {name} changed, which this patch does not rewire")
-        rewired.append((name, pin, realize(net)))
+        if (name, pin, bit) not in corrections:
+            rewired.append((name, pin, realize(net)))
+            continue
+        select, polarity, (value, value_polarity), term = corrections[(name, pin, bit)]
+        kept = start_net(start, name, pin, bit)
+        if term is not None:
+            kept = gate("XOR2xp5_ASAP7_75t_R", {"A": kept, "B": realize(term)})
+        select_net = realize(select)
+        if select_net not in shared:
+            shared[select_net] = gate("INVx1_ASAP7_75t_R", {"A": select_net})
+        active, idle = (select_net, shared[select_net]) if polarity else (shared[select_net], select_net)
+        value = realize(value) if value_polarity else gate("INVx1_ASAP7_75t_R", {"A": realize(value)})
+        rewired.append((name, pin, gate("AO22x1_ASAP7_75t_R",
+                                        {"A1": active, "A2": value, "B1": idle, "B2": kept})))
 
     # each new register joins the leaf of a routed register on the same clock
     clocks = []
@@ -555,6 +681,8 @@ def main():
     # routed gates that lose their last load once the changed endpoints are rewired
     removed_loads = {}
     for name, pin, bit, net in changed:
+        if (name, pin, bit) in corrections:
+            continue
         old_net = start.instances[name].pins[pin][0] if name else pin
         removed_loads.setdefault(old_net, 0)
         removed_loads[old_net] += 1
@@ -608,6 +736,7 @@ def main():
         out.write(f"endpoints that differ by structure {structural}\n")
         out.write(f"changed endpoints {len(changed)}\n")
         out.write(f"routed nets reused by proof {len(proven)}\n")
+        out.write(f"endpoints patched ahead of the release's cone {len(corrections)}\n")
         for name, pin, bit, net in changed:
             out.write(f"  changed {name or '(port)'} {pin}\n")
         out.write(f"new registers {len(new_registers)}\n")
