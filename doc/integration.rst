@@ -438,10 +438,10 @@ pins act directly, and ``scan_en`` gives every flop its scan input and holds eve
      - 1,678
      - 1,680
    * - 12
-     - slice ``u_slice3`` chain 0, then the top
+     - slice ``u_slice3`` chain 0, then the top, with ECO 1's 35 flops
      - ``clk``
-     - 1,678
-     - 1,680
+     - 1,713
+     - 1,715
    * - 13
      - slice ``u_slice3`` chain 1, then the top
      - ``clk``
@@ -478,12 +478,12 @@ pins act directly, and ``scan_en`` gives every flop its scan input and holds eve
      - 1,676
      - 1,678
 
-The chains were traced from ``scan_out`` back to ``scan_in`` in the final netlists of both levels of the release 1.1
-layout (``scripts/scan_chains.py``, as ``make scan-sim-erciyes_hn`` runs it), which hold 31,912 scan flops on 20
-chains. Chains 0 to 15 hold 1,382 or 1,383 flops inside their slice and 296 or 295 of the top's after it. Every scan
-flop shifts from its inverted output, and some chains pass a few inverters as well. A value therefore reaches
-``scan_out`` inverted where the chain's count of inversions is odd. A load takes 1,678 shift cycles, 16.8 us at
-10 ns. Each chain stays in one clock domain and ends on no synchronizer's first stage, and the flops of each chain
+The chains were traced from ``scan_out`` back to ``scan_in`` in the final netlists of the slice and of the top after
+ECO 1 (``scripts/scan_chains.py``, as ``make scan-sim-erciyes_hn`` runs it), which hold 31,947 scan flops on 20
+chains. Chains 0 to 15 hold 1,382 or 1,383 flops inside their slice and 296 or 295 of the top's after it, and chain
+12 also the 35 flops that ECO 1 adds. Every scan flop shifts from its inverted output, and some chains pass a few
+inverters as well. A value therefore reaches ``scan_out`` inverted where the chain's count of inversions is odd. A
+load takes 1,713 shift cycles, 17.1 us at 10 ns (1,678 cycles in release 1.1). Each chain stays in one clock domain and ends on no synchronizer's first stage, and the flops of each chain
 follow the clock tree, so that neighbours share a leaf of the tree wherever they can.
 
 A capture cycle pulses one clock with the others held low, since paths between the clocks have no timing check and
@@ -564,9 +564,10 @@ Known limits
   (sign-off, slice), with 481 hold buffers, 382 of them in front of the memories and 12 on scan links. Sign-off's
   size check counts the synthesized cells without buffers and ties, 21,683 at the top against the 34,000 of its
   limits (sign-off, top).
-- A scan load takes 1,678 shift cycles, 16.8 us at 10 ns, and the chains are balanced. The sixteen through the
-  slices hold 1,678 flops each and the top's other three ``clk`` chains 1,675 or 1,676, while chain 18 on
-  ``reg_clk`` holds 38 (``make scan-sim-erciyes_hn``, table in section Test).
+- A scan load takes 1,713 shift cycles, 17.1 us at 10 ns. Release 1.1's chains are balanced, the sixteen through
+  the slices at 1,678 flops each and the top's other three ``clk`` chains at 1,675 or 1,676, and ECO 1 adds its 35
+  flops to chain 12, which holds 1,713. Chain 18 on ``reg_clk`` holds 38 (``make scan-sim-erciyes_hn``, table in
+  section Test).
 - The slice's power at the storm is 31.727 mW (sign-off, slice) against release 1.0's 31.697 mW. Release 1.1 asks
   for lower power at peak at both levels, and the top meets it (154.4 mW against 154.5 mW) while the slice misses
   it by 0.031 mW. The miss is listed in sign-off's pending list (run record Slice power at the storm).

@@ -597,7 +597,8 @@ Scan
 
 In shift mode ``test_mode`` and ``scan_en`` are high and every clock runs at 10 ns. Chains 0 to 15 run through a
 slice (slice s holds chains 4 s to 4 s + 3) and then through a segment of the top's ``clk`` flops to ``scan_out``.
-Chains 16, 17 and 19 hold the rest of the top's ``clk`` flops, and chain 18 holds the ``reg_clk`` flops. The
-nineteen ``clk`` chains hold the same number of flops to within one, and none holds more than 1,750. The TAP is not
+Chains 16, 17 and 19 hold the rest of the top's ``clk`` flops, and chain 18 holds the ``reg_clk`` flops. In
+release 1.1 the nineteen ``clk`` chains hold the same number of flops to within one. Release 1.2 adds the 35 flops
+of ``PARITY_COUNT`` and its decode to chain 12, which then holds 1,713. No chain holds more than 1,750. The TAP is not
 scanned. Each scan flop's output is inverted from its scan input, so the value at ``scan_out`` is the value shifted
 in, inverted once for each flop of the chain.

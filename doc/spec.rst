@@ -449,8 +449,9 @@ the order keeps such links to a few a chain. The chains are stitched once after 
 each clock gate's flops together in order of place, and again once the tree is built, before hold repair.
 
 At the top, chains 0 to 15 leave their slice by its ``scan_out`` pin and pass a segment of the top's ``clk`` flops
-before they reach the top's ``scan_out``. The segments are sized so that the nineteen ``clk`` chains hold the same
-number of flops to within one, and the longest chain, which sets the scan load time, holds at most 1,750 flops.
+before they reach the top's ``scan_out``. The segments are sized so that the nineteen ``clk`` chains of release 1.1
+hold the same number of flops to within one, and the longest chain, which sets the scan load time, holds at most
+1,750 flops. ECO 1 adds its 35 flops to one chain (section ECO 1), which in release 1.2 holds 1,713.
 Chains 16, 17 and 19 hold the rest of the top's ``clk`` flops, and chain 18 the 38 ``reg_clk`` flops. The link from
 a slice's last flop to the first flop of its segment crosses from the slice's own tree to the top's, and hold repair
 at the top mends it where it needs delay. No lock-up latch is used, because every link stays within one clock.
@@ -465,10 +466,14 @@ are. The RTL and testbench of release 1.1 also stay, and the ECO's changes to th
 and the testbench are kept as patches that the build applies to copies.
 
 Synthesis of the patched RTL gives the cells of the change. Its registers keep their names, so the ECO stage finds
-every register whose next state changed by comparing each register's input cone in the two synthesized netlists,
-matched from the registers, ports and macro pins that bound it. It copies the cones that changed into the database,
-reuses every gate of the release whose function and inputs match, and leaves the gates that lose their last load in
-place, unconnected at the output. Fill cells make room for the new cells, and the fill is put back afterwards.
+every register whose next state changed by comparing each register's input cone in the patched netlist with the
+release's routed one, bounded by registers, ports and macro pins. Cones that differ in structure are compared by
+random simulation, and those that agree there are proved equal by an SMT solver, so only the functions that changed
+are patched. Where a changed function equals the release's under the select of a new register, with at most one
+correction term, the endpoint gets one AO22 ahead of the release's cone, which keeps its loads; this is proved too.
+Other changed endpoints get their cones from synthesis, reusing every routed net that is proved equal, and the
+release's gates that then lose their last load stay in place, unconnected at the output, because no cell of the
+release may be removed. Fill cells make room for the new cells, and the fill is put back afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -477,31 +482,36 @@ place, unconnected at the output. Fill cells make room for the new cells, and th
      - plan
    * - logic
      - a 32-bit saturating counter with its carry and saturation lookahead (34 flops), the address decode flop of
-       0x0040, and the read multiplexer's new input ahead of ``u_csr.rdata_c``; about 200 to 300 cells
+       0x0040, and one AO22 ahead of each read data bit of ``u_csr.rdata_c`` that takes the count under the
+       decode; the two bits that the new ``ID`` changes take their cones from synthesis; about 300 cells
    * - place
      - in the spine's north half, between the ingress buffer's check stage (y 113 to 151 um), which sends the
        parity event, and the register block (y 180 to 226 um), which reads the count; each new cell is put at the
        mean of the pins that it connects to and then legalized into free sites, with every cell of the release
        locked, so no cell of the release moves
    * - clock
-     - ``clk`` without a gate, as for the other counters; each new flop joins the nearest leaf of the ``clk`` tree
-       whose buffer drives flops of the register block, so that no new clock buffer is needed
+     - ``clk`` without a gate, as for the other counters; each new flop joins the leaf of the nearest ungated
+       ``clk`` flop whose buffer drives fewer sinks than the release's largest leaf (45), so that no leaf's load
+       or clock slew grows past what the tree was built for and no clock buffer is added
    * - reset
      - the core reset, a synchronous clear like the other counters' (the register port reset does not reach it)
    * - scan
      - the new flops are scan flops in the ``clk`` domain; they are stitched in the order of their places into the
-       ``clk`` chain whose link lies nearest to them, which then holds at most 1,678 + 35 = 1,713 flops, under the
-       1,750 of the Test section
+       ``clk`` chain whose link lies nearest to them, after a flop that feeds another flop's scan input; that chain
+       (12 in this layout) then holds 1,678 + 35 = 1,713 flops, the longest, under the 1,750 of the Test section
    * - increment
      - from the check stage's flops through the parity XOR and ``check_valid`` to the enable of 34 flops, and the
        16-bit half adders with the lookahead, in one 1.25 ns cycle; the twelve counters of release 1.1 have the same
        structure and meet setup with more than 100 ps to spare
    * - read-out
-     - the count enters the read multiplexer under the registered decode of 0x0040, and the read data register
-       takes it in the execute cycle, as for the other counters
+     - the count enters each read data bit's AO22 under the registered decode of 0x0040, and the read data register
+       takes it in the execute cycle, as for the other counters; the decode flop drives the 30 AO22s directly and
+       through one inverter, and repair sizes them
    * - repair and routing
-     - timing and slew repair only on the nets that the change touches, hold repair on the new flops' paths; the new
-       and touched nets are routed incrementally, and the rest keeps its wires
+     - timing and slew repair only on the nets that the change touches, hold repair on the new flops' paths, with
+       every cell of the release kept from resizing; a release net that the patch reads more than 20 um from its
+       driver feeds the new loads through a buffer beside the driver, so the release's paths on it keep their
+       load; the new and touched nets are routed incrementally, and the rest keeps its wires
 
 Sign-off judges the ECO under a configuration of its own, against the top's limits, with the patched RTL and
 testbench. Its ``frozen`` check compares the final layout with release 1.1's routed top: ports, pins, pin order, the
