@@ -285,9 +285,8 @@ with coupling against 44.7 ps without.
 ECO 1 top
 ---------
 
-Not yet run. The top after the functional ECO is estimated with ``make xtalk
-XTALK_DB=build/erciyes_hn_eco1/final/erciyes_hn.odb XTALK_OUT=build/xtalk/erciyes_hn_eco1``, which gives the same
-table as the top's above.
+The top after ECO 1 was estimated with ``make xtalk XTALK_DB=build/erciyes_hn_eco1/final/erciyes_hn.odb
+XTALK_OUT=build/xtalk/erciyes_hn_eco1`` on the ECO's final layout (4 threads, 13 s of wall time).
 
 .. list-table::
    :header-rows: 1
@@ -296,11 +295,32 @@ table as the top's above.
      - without coupling
      - with coupling
    * - setup, worst slack at SS (ps)
-     - not yet run
-     - not yet run
+     - +113.1
+     - -30.6
+   * - setup, failing ends at SS
+     - 0
+     - 6
    * - hold, worst slack at FF (ps)
-     - not yet run
-     - not yet run
+     - +8.4
+     - -11.5
+   * - hold, failing ends at FF
+     - 0
+     - 18
+
+The hold misses are release 1.1's, end for end. The six setup misses are new, and all end at the counter that ECO 1
+adds, and each loses 140 to 180 ps to coupling. The worst starts at the core reset's flop (``control_rst_n``)
+and runs through the reset's buffers into the counter's clear and enable logic, where three of the ECO's cells, an
+``INVx1``, an ``AO21x1`` and another ``INVx1``, drive 31, 21 and 18 loads with slews of 271, 221 and 166 ps. The
+ECO's repair left them at that size because the path met its setup margin of 110 ps without coupling. Larger drivers
+there are the fix, should coupling be judged::
+
+     without         with  end
+     150.109      -30.558  u_csr.parity_count[22]$_DFFE_PP_/D
+     113.122      -28.453  u_csr.parity_count[14]$_DFFE_PP_/D
+     151.430      -24.767  u_csr.parity_count[25]$_DFFE_PP_/D
+     160.796      -18.992  u_csr.parity_count[29]$_DFFE_PP_/D
+     159.910      -15.448  u_csr.parity_count[27]$_DFFE_PP_/D
+     128.131      -12.011  u_csr.parity_count[15]$_DFFE_PP_/D
 
 Not checked
 -----------
