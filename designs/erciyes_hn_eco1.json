@@ -76,7 +76,7 @@
       "+test=storm",
       "+test=onestorm",
       "+test=drsp_hold",
-      "+test=cfg",
+      "+test=cfg +fault_marked_fakeregfile_128x64",
       "+test=resets",
       "+test=mbist",
       "+test=mbist +fault_fakeregfile_128x64",

@@ -1,16 +1,17 @@
-# ECO 1 (release 1.2): the patched RTL, reference model and testbench are copies of rtl/ and tb/ under build/, with
-# the patches in eco/ applied; rtl/ and tb/ stay release 1.1's
+# ECO 1 (release 1.2): the patched RTL, reference model, testbench and memory models are copies of rtl/, tb/ and
+# models/ under build/, with the patches in eco/ applied; rtl/, tb/ and models/ stay release 1.1's
 ECO1 := erciyes_hn_eco1
 ECO1_SRC := build/$(ECO1)/src
-ECO1_PATCHES := $(sort $(wildcard eco/rtl/*.patch eco/tb/*.patch))
+ECO1_PATCHES := $(sort $(wildcard eco/rtl/*.patch eco/tb/*.patch eco/models/*.patch))
 
-$(call content_stamp,build/$(ECO1)/stamps/src.sum,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO1_PATCHES))
+$(call content_stamp,build/$(ECO1)/stamps/src.sum,$(sort $(wildcard rtl/*.sv tb/*.sv models/*.v)) $(ECO1_PATCHES))
 
 $(ECO1_SRC)/applied: build/$(ECO1)/stamps/src.sum
 	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)/rtl $(ECO1_SRC)/tb
+	mkdir -p $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/models
 	cp rtl/*.sv $(ECO1_SRC)/rtl/
 	cp tb/*.sv $(ECO1_SRC)/tb/
+	cp models/*.v $(ECO1_SRC)/models/
 	for patch in $(ECO1_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || { rm -rf $(ECO1_SRC); exit 1; }; \

@@ -566,9 +566,10 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# the ECO's copy of the buffer model, which can also corrupt marked words for the parity run
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
+model = ["build/erciyes_hn_eco1/src/models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "hn_slice"
