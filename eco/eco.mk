@@ -108,6 +108,9 @@ ECO1_NETLIST_CHECKS := TOP_NETLIST=build/$(ECO1)/final/erciyes_hn.v TOP_DESIGN=d
 ECO1_FLAT := FLAT_TOP_OUT=build/signoff/$(ECO1) FLAT_DIR=build/flat-eco1
 
 # the ECO's region, its new cells highlighted
-build/$(ECO1)/final/eco_region.png: build/$(ECO1)/final/erciyes_hn.odb flow/$(ECO1)/picture.tcl
-	FLOW_RESOLUTION=0.06 FLOW_PICTURE=$@ $(PICTURE) flow/$(ECO1)/picture.tcl
+ECO1_PICTURE_LEFS := $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeregfile_128x64.lef build/hn_slice/views/hn_slice.lef
+build/$(ECO1)/final/eco_region.png: build/$(ECO1)/final/erciyes_hn.odb scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --start build/erciyes_hn/final/erciyes_hn.def \
+	  --final build/$(ECO1)/final/erciyes_hn.def $(addprefix --lef ,$(ECO1_PICTURE_LEFS)) --out $@
 eco1-pictures: build/$(ECO1)/final/eco_region.png
