@@ -226,3 +226,131 @@ was reviewed from the requirements and the plan alone.
        writes, and the floorplan check adds the slice's chains, traced in its DEF, to the top's segments and fails
        a chain over 1,750 flops.
      - floorplan and scan check (``scan_length``), seen to fail on release 1.0's layout (3,252 flops)
+
+ECO 1 plan review
+-----------------
+
+The plan of ECO 1 (specification, section ECO 1, with the interface document's sections Register port and Resets)
+was reviewed from the requirements, the specification and the interface alone. Its cases were worked through the
+register block's patch and through the ECO stage's layout of release 1.1's top. The figures come from the ECO stage's
+reports, a trace of the scan chains in its final netlist, static timing and a vectorless power estimate of both routed
+tops, and sign-off's design check. No whole sign-off of the ECO was run. Cases that held are not listed: a parity
+event in the cycle of a clear (the clear wins, as the interface states), ``rst_n`` at 0xFFFF or 0xFFFF_FFFE
+(the count and both lookahead flops clear together), ``reg_rst_n`` during a read of ``PARITY_COUNT`` (the access is
+abandoned and the count is kept), the chains' ends and the synchronizers' first stages, hold on the new links, the
+frozen check, which leaves fill out, and the crossings and timing exceptions, none of which changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - E-1
+     - The plan's patches hold no change to the testbench or the reference model. The release bench compares ``ID``
+       with 0x484E0001 in ``top:cfg`` and ``top:resets``, so the ECO's bench fails on the patched RTL. No run
+       corrupts a ``dreq`` request, so the increment, the clear and ``PARITY_ERR`` are never exercised, and 0x0040
+       is only read as zero after reset. The block computes the parity itself on entry, so only a fault in the
+       ingress buffer's memory model can cause the event. The model's only fault (``+fault_fakeregfile_128x64``)
+       flips bit 0 of address 127 in all four buffer macros and corrupts ``drsp`` as well.
+     - high
+     - Done. The bench and the reference model are patched (``eco/tb``) for ``ID`` version 2 and ``PARITY_COUNT``,
+       and the buffer model's copy (``eco/models``) inverts bit 0 of a word whose top byte is marked, which only
+       the bench's marked requests carry. The ``cfg`` run, given that fault, follows its register checks with a
+       core reset and the counter's sequence, so the bench keeps its twelve runs.
+     - ``signoff run --only lock,design,bench`` on the ECO's configuration: 12 runs pass, among them ``cfg``
+       with a marked request meeting a clear in the execute cycle; the ECO's whole sign-off (bench, gate-level
+       runs, coverage, mutants)
+   * - E-2
+     - No run can reach the carry and saturation lookahead. The high half first counts at the 65,536th event and
+       saturation needs 4,294,967,295 events, each a ``dreq`` request through the buffer, which is about 4.3
+       billion cycles (5.4 s of ``clk``) against a bench whose runs must together stay under 40 s.
+       ``parity_low_full``, ``parity_saturated`` and their 0xFFFE compares are never exercised, the branch that
+       counts the high half stays uncovered, and mutants there survive.
+     - medium
+     - A k-induction proof of the patched register block (``make eco1-proof``) holds every counter at every
+       ``clk`` edge: a clear or core reset gives 0 whatever the event, an event adds one below 2^32 - 1, the
+       retry, drop and parity counters stay at 2^32 - 1 and the forward counters wrap, and each lookahead flop
+       tracks its compare. It starts from any state whose lookahead agrees with the count, so the power-up state
+       before the first core reset is not covered.
+     - run record Counter saturation proof: 88 of 88 assertions proven and 52 of 52 covers reached;
+       ``make eco1-proof-rejects`` fails the proof on a copy without the parity counter's saturation check
+   * - E-3
+     - CI checks the ECO with ``lock,design,bench`` only, while mutants and coverage run on release 1.1's top, whose
+       RTL and bench are frozen. The new logic's mutants and coverage are therefore judged only in the whole
+       sign-off (4,281 s for mutants on release 1.1's top). There the top caught 27 of 30 mutants against a bar of
+       26 and 16 of 20 in control logic against 14, and the lookahead of E-2 adds control logic that no run reaches.
+     - medium
+     - Kept. CI runs the ECO's lock, design and bench beside release 1.1's function checks, within its time; the
+       ECO's mutants and coverage run in its whole sign-off, which ``make signoff`` runs, and the mutants drawn
+       there are read for survivors in the new logic.
+     - the ECO's whole sign-off (mutants, coverage), run record ECO 1
+   * - E-4
+     - The new flops lengthen chain 12 (``u_slice3`` chain 0, then the top) from 1,678 flops and 1,680 inversions
+       to 1,713 flops and 1,719 inversions, as traced in the ECO's final netlist. The specification (Test) and the
+       interface (Scan) still state that the nineteen ``clk`` chains hold the same number of flops to within one,
+       and the integration notes still give 1,678 flops for every chain through a slice and a load of 1,678 shift
+       cycles. A tester program written from them shifts chain 12 35 cycles short and expects the opposite
+       polarity at ``scan_out[12]``.
+     - medium
+     - Done. The ECO section gives chain 12's length, and the specification (Test) and the interface (Scan)
+       keep release 1.1's balance and state release 1.2's chain 12 at 1,713 flops, under the bound of 1,750. The
+       integration notes' chain table and load time (1,713 cycles, 17.1 us) come from the trace of the ECO's
+       final netlist.
+     - ``make scan-sim-erciyes_hn`` on the ECO's final netlist: all 20 chains shift with their traced length and
+       polarity, chain 12 with 1,713 flops and 1,715 inversions
+   * - E-5
+     - Synthesis of the patched RTL rebuilds the read multiplexer, so the stage finds few of its gates to reuse and
+       copies the 32 changed ``rdata_c`` cones whole. It adds 446 patch cells and 58 repair buffers (504 against
+       the target of 600, where the plan expects 200 to 300). The 229 gates of the release that lose their last
+       load are nearly its whole read multiplexer (128 ``OA332x1``, 32 ``INVx1``, 31 ``AND4x1`` and ``AND5x1``),
+       and their 1,308 input pins stay connected. These cells serve no function, which the requirements rule out.
+       The copies also load the release's nets. The ``INVx1`` ``rebuffer4583`` on ``port_en``'s path gains a fifth
+       load and 8.4 fF, its delay rises from 111 to 156 ps, and the path from ``u_csr.port_en`` to
+       ``u_d2d_in.rd_ptr[1]`` falls from +340.9 to +258.9 ps at SS (14 ps of it from E-6).
+     - medium
+     - Done in the patch's generator, by query rather than by hand. Where a changed endpoint's new function equals
+       the release's under the select of a new register, with at most one correction term, it gets one AO22 ahead
+       of the release's cone, proved by the SMT solver. 30 of the 32 read data bits are patched so. Bits 0 and 1,
+       whose ``ID`` constant changes inside the release's priority order, find no single correction term and take
+       their cones from synthesis, so 18 of the release's gates lose their last load. They stay in place, as no
+       cell of the release may be removed, and are listed in the patch report.
+     - the ECO stage's patch report (277 patch cells, 18 gates left without a load) and sign-off's frozen, equiv
+       and rtl checks on the ECO (286 cells added, 0 moved or removed)
+   * - E-6
+     - The clock rule puts 29 of the 35 new flops on one leaf, ``clkbuf_leaf_67_clk``, which grows from 39 to 68
+       sinks, where the largest leaf of release 1.1 holds 45. At SS the clock slew at its sinks rises from 33 to
+       58 ps and their clock arrives 14 to 18 ps later (8 ps at FF). Before repair the read-out path from
+       ``sel_parity_count``, an x1 flop on that leaf with 34 loads and a 435 ps output slew, missed setup at
+       ``rdata_c[22]`` by 41.4 ps at SS, and 52 buffers of the stage's repair brought it to +259.6 ps. The plan
+       argues from the other counters' increment paths and budgets no read-out path. As written, the rule also
+       admits the register block's leaves behind ``u_read_gate`` and ``u_capture_gate``, which pulse only during
+       an access.
+     - low
+     - Done. Each new flop joins the leaf of the nearest ungated ``clk`` flop whose buffer drives fewer than the
+       release's largest leaf (45 sinks). The read-out path is budgeted in the plan: the decode flop drives the 30
+       AO22s directly and through one inverter. A release net read over 20 um from its driver feeds the new loads
+       through a buffer beside the driver.
+     - sign-off's clocks and slack checks on the ECO (setup +146.7 ps at SS, hold +7.5 ps at FF), run record
+       ECO 1
+   * - E-7
+     - The power target of 154.72 mW allows 0.30 mW over release 1.1's 154.418 mW, lies above release 1.0's
+       154.517 mW and is not derived. A vectorless estimate of both routed tops at the typical corner without data
+       activity puts the ECO at +0.045 mW (0.030 mW in the new flops' clock pins, 0.014 mW in the clock nets and
+       0.0005 mW of leakage), and the storm sends no request that fails its parity check. An error six times the
+       expected rise would pass.
+     - low
+     - Kept. The target is ECO 1's own, and the run record gives the measured rise against it.
+     - sign-off's power at the storm on the ECO's layout (goal ``power_mw``), run record ECO 1
+   * - E-8
+     - The plan names no document beyond the specification and the interface. The README still says that both
+       levels are signed off and gives release 1.1's figures, while ``make handoff`` ships the ECO's top, which has
+       not passed a whole sign-off. No run record or row of the runs table covers the ECO stage, whose patched
+       layout missed setup by 41.4 ps before repair.
+     - low
+     - Done. Run record ECO 1 with its figures before and after repair, a row in the runs table, and the README's
+       status of release 1.2 with ECO 1's targets.
+     - the ECO's whole sign-off with ``--record``, and run record ECO 1

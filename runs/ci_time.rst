@@ -103,3 +103,23 @@ target that passes, and a failing check with a check that waits on it. It report
    ci: 2 passed, 4 failed
 
 and ``make test`` exited with 2.
+
+Release 1.2
+-----------
+
+CI gained one check, ``ci-function-erciyes_hn_eco1``: it applies ECO 1's patches to copies of the RTL, testbench and
+memory model, and runs the ECO's lock, design and bench checks on four cores. ``.ci/run`` also installs ``patch``.
+On a clean clone of 75a739e, with ``CI=true``, an empty ``HOME`` and the run at a lower priority (``nice -n 10``)
+beside a ``make signoff`` of eight threads, it passed 9 of 9 checks in 1,665 s::
+
+   ci-function-hn_slice             pass    489s
+   ci-function-erciyes_hn           pass   1413s
+   ci-function-erciyes_hn_eco1      pass    976s
+   ci-place-hn_slice                pass     66s
+   ci-equivalence-hn_slice          pass     34s
+   ci-early-erciyes_hn              pass    130s
+   ci-floorplan-hn_slice            pass      3s
+   ci-floorplan-rejects             pass      2s
+   ci-early-hn_slice                pass    145s
+   checks ended after 1659 s
+   ci: 9 passed, 0 failed

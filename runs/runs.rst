@@ -286,3 +286,30 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - 0
      - 0
      - 5,365.1
+   * - Coupling-aware timing estimate
+     - slice, top, ECO 1 top
+     - final layouts, the router's timer with coupling (estimate)
+     - slice -93.3, top +41.8, ECO 1 top -30.6 with coupling
+     - slice -23,832.3
+     - slice -7.0, top -11.5, ECO 1 top -11.5 (FF)
+     -
+     -
+     -
+   * - Counter saturation proof
+     - top
+     - k-induction of the patched register block
+     -
+     -
+     -
+     -
+     -
+     - 88 of 88 assertions proven
+   * - ECO 1
+     - top
+     - ECO stage and final stage, timing sign-off
+     - 0 (+146.7)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 286 cells added
