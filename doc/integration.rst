@@ -8,9 +8,13 @@ tested through its scan chains and its TAP. This document gives what the die's f
 sequence and test program must provide. The ports, messages and registers are specified in the interface document
 (Erciyes-HN interface) and the design in the specification (Erciyes-HN specification).
 
-The figures are those of the release 1.1 layout, which ``make signoff`` built from a clean clone of release 1.1,
-and each names the run or file that gave it. The README gives the commit of release 1.1, and release 1.0 is commit
-8ebf3bd. "Sign-off, slice" and "sign-off, top" are the whole sign-off runs of that build (``signoff run
+The block that these notes describe is release 1.2: release 1.1 with ECO 1 at the top, which adds the
+``PARITY_COUNT`` register and version 2 in ``ID`` and leaves the ports, pins, outline, supply and the place of every
+cell of release 1.1 as they were (run record ECO 1). The figures are those of the release 1.1 layout, which
+``make signoff`` built from a clean clone of release 1.1, except where a figure is named as release 1.2's: the scan
+chains, the top's timing, cells and power after ECO 1, from the release 1.2 build (run record Release 1.2). Each
+figure names the run or file that gave it. The README gives the commits of releases 1.2 and 1.1, and release 1.0 is
+commit 8ebf3bd. "Sign-off, slice" and "sign-off, top" are the whole sign-off runs of that build (``signoff run
 signoff/LEVEL.toml --record``), and "sign-off, one-slice storm" is the top's power and drop run on the ``onestorm``
 workload that ``make signoff`` adds. "Flow, slice" and "flow, top" are the reports of the flow's final stage
 (``build/LEVEL/final/reports/summary.txt``). A file name stands for that view or log of the same build. Where a
@@ -554,7 +558,8 @@ Known limits
 - With one slice under the storm, the top's testbench measures 589 ``mreq`` and 607 ``dreq`` requests per 1,000
   cycles with 2,105 ``RETRY`` messages (sign-off, top, bench check, run ``onestorm``). The specification's 980 holds
   for the even storm only, and traffic whose lines all hash to one slice gets about 600.
-- The top has 26,480 cells of its own after layout (flow, top), against the 17,000 that the specification plans.
+- The top has 26,480 cells of its own after layout in release 1.1 (flow, top), and 26,766 in release 1.2 with
+  ECO 1's 286, against the 17,000 that the specification plans.
   Synthesis gives 21,689 (sign-off, top), and layout adds the rest: rebuffers, the clock tree, and buffers for hold
   and at the ports. By kind (``make cell-kinds`` on the release 1.1 layout): 22,177 logic cells, 2,149 rebuffers,
   751 clock buffers, 655 hold buffers, 622 port buffers, 95 gates remapped by repair and 31 slew and load buffers,
@@ -576,6 +581,10 @@ Known limits
   of tracker entries in a narrow state, and no run of either testbench sees the few cycles by which an entry comes
   free late. Both survive again in the mutants checks of the release 1.1 layout's runs (sign-off, top and
   sign-off, slice).
+- ECO 1 leaves 18 gates of release 1.1 in place with no load on their outputs: the old cones of read data bits 0 and
+  1, which the new ``ID`` constant changes and which take new cones from synthesis. No cell of release 1.1 may be
+  removed by the ECO. Their inputs still follow the register block's state, and their power is part of release
+  1.2's figure at the storm (154.469 mW, sign-off of the release 1.2 build).
 - The pending list of sign-off (``signoff/pending``) holds one row of the project's own, the slice's power miss
   at the storm (``release_1_1_slice_power_mw``; release 1.1 named it ``release-1.1:slice_power_mw``). No check of either level is left open there, and no row starts
   with ``tool:``.
