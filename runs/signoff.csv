@@ -37,6 +37,44 @@ erciyes_hn,setup_slack_ns,0.145273
 erciyes_hn,synth_cells,21689
 erciyes_hn,timed_endpoints,42021
 erciyes_hn,wire_length_um,306592
+erciyes_hn_eco1,bench_ack_alternation0_dreq,300
+erciyes_hn_eco1,bench_ack_alternation1_dreq,300
+erciyes_hn_eco1,bench_ack_alternation2_dreq,300
+erciyes_hn_eco1,bench_ack_alternation3_dreq,300
+erciyes_hn_eco1,bench_cycles,7400
+erciyes_hn_eco1,bench_dreq_per_kcycle,1000
+erciyes_hn_eco1,bench_drsp_hold_mreq_per_kcycle,1000
+erciyes_hn_eco1,bench_evicting_line_retries,24
+erciyes_hn_eco1,bench_fill_chain_retries,24
+erciyes_hn_eco1,bench_fill_tracker_retries,1901
+erciyes_hn_eco1,bench_heavy_evictions,109
+erciyes_hn_eco1,bench_heavy_retries,3954
+erciyes_hn_eco1,bench_mreq_per_kcycle,1000
+erciyes_hn_eco1,bench_onestorm_dreq_per_kcycle,607
+erciyes_hn_eco1,bench_onestorm_mreq_per_kcycle,589
+erciyes_hn_eco1,bench_onestorm_retries,2105
+erciyes_hn_eco1,bench_random_evictions,114
+erciyes_hn_eco1,bench_random_forwards,1493
+erciyes_hn_eco1,bench_random_retries,1800
+erciyes_hn_eco1,bench_retry_total,144
+erciyes_hn_eco1,bench_retry_worst,144
+erciyes_hn_eco1,bench_storm_from_ns,3994
+erciyes_hn_eco1,bench_storm_retries,0
+erciyes_hn_eco1,bench_storm_to_ns,6494
+erciyes_hn_eco1,bench_up_after_reset_cycles,264
+erciyes_hn_eco1,cell_area_um2,5400.56
+erciyes_hn_eco1,core_area_um2,11778.2
+erciyes_hn_eco1,die_area_um2,61529.9
+erciyes_hn_eco1,excepted_endpoints,456
+erciyes_hn_eco1,exceptions,28
+erciyes_hn_eco1,hold_slack_ns,0.007496
+erciyes_hn_eco1,max_delays_ns,1.25
+erciyes_hn_eco1,period_ns,1.25
+erciyes_hn_eco1,power_mw,154.469
+erciyes_hn_eco1,setup_slack_ns,0.146717
+erciyes_hn_eco1,synth_cells,21871
+erciyes_hn_eco1,timed_endpoints,42161
+erciyes_hn_eco1,wire_length_um,310471
 hn_slice,bench_credit_blocked0_req_per_kcycle,996
 hn_slice,bench_credit_blocked1_req_per_kcycle,996
 hn_slice,bench_credit_blocked2_req_per_kcycle,996
