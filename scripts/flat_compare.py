@@ -70,7 +70,7 @@ def read_report(path):
     figures = report.get("figures") if isinstance(report, dict) else None
     if not isinstance(figures, dict):
         raise InputError(f"{path}: no figures")
-    return report.get("name", "?"), figures
+    return report.get("top", "?"), figures
 
 
 def main():
@@ -86,9 +86,9 @@ def main():
             if session in sessions:
                 raise InputError(f"{path}: a second log of {session}")
             sessions[session] = (path, figures)
-        name, top = read_report(args.report)
-        if name != "erciyes_hn":
-            raise InputError(f"{args.report}: a report of {name}, not of the top")
+        design, top = read_report(args.report)
+        if design != "erciyes_hn":
+            raise InputError(f"{args.report}: a report of {design}, not of the top level")
 
         rows = []
         for mode in sorted({mode for mode, _ in sessions}):
