@@ -9,18 +9,40 @@ BIST behind a TAP. It is built in ASAP7 for 800 MHz with 24 SRAM macros.
 
 ![routed top level: four slices at the corners, the spine between them](runs/release11_erciyes_hn.png)
 
-Both levels are **signed off**, and **release 1.1 is cut**: it is commit b54643e. On a clean build of it,
-`make signoff` and then `signoff run --release` gave SIGNOFF PASS at `hn_slice` and at `erciyes_hn`, with the lock
-of the specification's limits and of the testbenches passing, and every check of the project's own passed on the
-same build (run record Release 1.1, `runs/release11.rst`). The commits that record the release differ from it only
-in `README.md`, `runs/` and the layout figures of the integration notes and the grid plan, which no build step or
-check reads. Release 1.1 reorders the scan chains by the clock tree, joins a segment of the top's
-flops to each chain through a slice, and repairs hold with the kit's delay cells; its function is release 1.0's.
-Release 1.0 is commit 8ebf3bd (`runs/release.rst`), which still builds. The RTL was frozen at commit 70aeb7f; after
-it only simulation-only assertions changed, each netlist staying byte-identical (`runs/rtl_assertions_armed.rst`).
-`signoff/pending` holds one row of the project's own: the slice's power at the storm is 31.727 mW against release
-1.0's 31.697 mW, a miss of release 1.1's target (below). What remains weak is listed in the integration notes,
-section Known limits.
+Both levels are **signed off**, and **release 1.2 is cut**: it is commit 8ed7f02. Release 1.2 is release 1.1
+with ECO 1 at the top: a `PARITY_COUNT` register at 0x0040 that counts the die-to-die requests dropped for a failed
+parity check, and version 2 in `ID`. ECO 1 was made as a production ECO on release 1.1's routed top database, with
+286 cells added and none of release 1.1's moved or removed (run record ECO 1, `runs/eco1.rst`); the slice is
+release 1.1's. On a clean build, `make signoff` and then `signoff run --release` gave SIGNOFF PASS at `hn_slice` and
+at `erciyes_hn_eco1`, the top after ECO 1, with the lock of the specification's limits, the RTL and the testbenches
+passing, and every check of the project's own passed on the same build (run record Release 1.2,
+`runs/release12.rst`). The RTL, testbench and memory model changes of ECO 1 are patches in `eco/` that the build
+applies to copies under `build/`, so `rtl/` and `tb/` stay release 1.1's. The commits that record the release
+differ from its build inputs only in `README.md`, `runs/`, the documents and the tools README.
+
+Release 1.1 is commit b54643e (`runs/release11.rst`) and release 1.0 is commit 8ebf3bd (`runs/release.rst`); both
+still build, and `make` rebuilds release 1.1's layouts unchanged as the start of ECO 1. The RTL was frozen at commit
+70aeb7f. `signoff/pending` holds one row of the project's own: release 1.1's slice power at the storm is 31.727 mW
+against release 1.0's 31.697 mW, a miss of release 1.1's target (below). What remains weak is listed in the
+integration notes, section Known limits.
+
+### ECO 1 (release 1.2) against release 1.1
+
+| figure | release 1.1 | target | release 1.2 |
+|---|---|---|---|
+| function | - | patched bench passes on RTL, synthesized and final netlists; `equiv` and `rtl` pass against the patched RTL | bench (12 runs), gate-level runs (24 of 24), `equiv` and `rtl` pass |
+| start cells moved or removed | - | 0 | 0 (`frozen`) |
+| ports, pins, pin order, outline | - | unchanged | unchanged (`frozen`) |
+| cells added | - | at most 600, listed by kind | 286 (`runs/eco1.rst`) |
+| setup slack at SS, `func`, top | +145.3 ps | at least +100 ps | +146.7 ps |
+| hold slack at FF, top | +7.5 ps | at least +5 ps | +7.5 ps |
+| longest `clk` scan chain | 1,678 | at most 1,750, the new flops in a chain, scan shift passes | 1,713 (chain 12, with the 35 new flops); scan shift passes through all 20 chains |
+| power at peak, storm, block | 154.418 mW | at most 154.72 mW | 154.469 mW |
+| mutants, top | 27 of 30, 16 of 20 | bars met | 27 of 30, 17 of 20; none survives in the new logic |
+| ECO stage wall time | - | recorded | 30 s at 8 threads |
+
+Counter saturation, which no simulation reaches, is proved by k-induction on the patched register block
+(`make eco1-proof`, `runs/eco1_saturation_proof.rst`).
 
 ### Release 1.1 against release 1.0
 
@@ -37,18 +59,19 @@ section Known limits.
 
 ## Targets and measured results
 
-Figures come from the clean build of release 1.1: its release runs and the own checks of its `make signoff` (run
-record Release 1.1). In the run column, "whole sign-off" is the level's release run, which runs every check.
+Figures come from the clean build of release 1.2: its release runs and the own checks of its `make signoff` (run
+record Release 1.2). The slice is release 1.1's, and the top is release 1.1's after ECO 1. In the run column, "whole
+sign-off" is the level's release run, which runs every check.
 
 | target (specification) | limit | slice | top | run |
 |---|---|---|---|---|
-| core clock `clk` | 800 MHz (1.25 ns), setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | +74.6 ps | +145.3 ps | whole sign-off, slack |
-| hold | no negative slack at SS and FF, 8 ps uncertainty | +24.7 ps SS, +8.6 ps FF | +31.3 ps SS, +7.5 ps FF | whole sign-off, slack |
+| core clock `clk` | 800 MHz (1.25 ns), setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | +74.6 ps | +146.7 ps | whole sign-off, slack |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +24.7 ps SS, +8.6 ps FF | +29.8 ps SS, +7.5 ps FF | whole sign-off, slack |
 | register port `reg_clk`, asynchronous | 50 MHz, crossings by synchronizer | - | met; 9 crossings pass | whole sign-off, slack and crossings |
 | scan shift | 100 MHz in mode `shift` | +6.53 ns setup | +0.94 ns setup | whole sign-off, slack |
-| port budgets | mesh 500 ps, die-to-die 625 ps, register port 10 ns outside | slice budget met, port skew 8.4 ps | port skew 14.9 ps, `clk` insertion 337 ps at SS | whole sign-off, slack and clocks |
-| flat timing across the levels | setup and hold met at SS and FF, both modes | - | met: setup +74.6 ps SS, hold +31.3 ps SS and +7.5 ps FF in `func`; shift met | `make flat-timing` |
-| modes, full scan, clock gating | `func` and `shift`; 20 chains; gated registers | 4 chains, 68 clock gates | 20 chains (16 through the slices and the top), longest 1,678 flops; 181 clock gates | `make netlist-checks` (scan shift through all 20 chains) |
+| port budgets | mesh 500 ps, die-to-die 625 ps, register port 10 ns outside | slice budget met, port skew 8.4 ps | port skew 14.8 ps, `clk` insertion 337 ps at SS | whole sign-off, slack and clocks |
+| flat timing across the levels | setup and hold met at SS and FF, both modes | - | met: setup +74.6 ps SS, hold +29.8 ps SS and +7.5 ps FF in `func`; shift met | `make flat-timing` |
+| modes, full scan, clock gating | `func` and `shift`; 20 chains; gated registers | 4 chains, 68 clock gates | 20 chains (16 through the slices and the top), longest 1,713 flops (chain 12, with ECO 1's 35); 181 clock gates | `make netlist-checks` (scan shift through all 20 chains) |
 | SLVT share | at most 25% of cells | 0.3% of 27,883 | 0.3% of 138,012 (block with four slices) | `make targets` |
 | utilization | 53% of the slice's rows | 52.6% at the floorplan (55.2% placed, 57.9% routed) | - | `make targets`, run record Outline at 53% |
 | outline | goals: slice 11,450 to 11,950 um2, top 60,300 to 63,400 um2 | 107.568 x 108.000 um, 11,617 um2 | 271.296 x 226.800 um, 61,530 um2 (1.20 to 1) | whole sign-off, goals |
@@ -57,18 +80,19 @@ record Release 1.1). In the run column, "whole sign-off" is the level's release 
 | static drop, levels added | 2.4% at peak, 3% at 1.25 x peak | - | worst 1.03% at peak, 1.29% at 1.25 x peak (top cells); at slice pins 0.94% and 1.17% (`u_slice0`, VDD) | `make ir-budget`, both storms |
 | request to forward latency | at most 7 cycles | 5 cycles | - | slice bench, `latency` |
 | rates | one request and one forward a cycle a slice; one request a cycle on each request port | 1,000 and 1,000 per 1,000 cycles | `mreq` and `dreq` 1,000 per 1,000 cycles | benches, `storm` |
-| power at peak | - (grid plan estimate 221 mW) | 31.7 mW | 154.4 mW, each slice at its own 31.7 mW | whole sign-off, power |
-| cells | about 25,000 a slice and 17,000 at the top, 117,000 placed | 24,545 synthesized, 27,883 placed | 21,689 synthesized, 26,480 placed; 138,012 placed in all | whole sign-off, size and placement |
+| power at peak | - (grid plan estimate 221 mW) | 31.7 mW | 154.5 mW, each slice at its own 31.7 mW | whole sign-off, power |
+| cells | about 25,000 a slice and 17,000 at the top, 117,000 placed | 24,545 synthesized, 27,883 placed | 21,871 synthesized, 26,766 placed; 138,298 placed in all | whole sign-off, size and placement |
 | macros | 24 SRAMs | 4 owner banks, 1 chain table | 4 die-to-die buffers; 24 in all | whole sign-off, macros |
-| memory test | all 24 macros through the TAP on the final netlist | - | 28 of 28 runs, 2,567 `clk` cycles | `make mbist-final` |
+| memory test | all 24 macros through the TAP on the final netlist | - | 28 of 28 runs, 2,567 `clk` cycles | `make netlist-checks` on the ECO's final netlist |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass | whole sign-off, drc and lvs |
 
 ## Building
 
 ```
-make              # both levels from synthesis to routed GDS, the slice's views between them
-make signoff      # whole sign-off of each level, the top's drop under the one-slice storm, then the own checks
-make handoff      # hand-off views of both levels in build/handoff, with a manifest
+make              # both levels from synthesis to routed GDS, the slice's views between them, then ECO 1 on the top
+make signoff      # whole sign-off of the slice and of the top after ECO 1, the one-slice storm, then the own checks
+make handoff      # hand-off views of the slice and of the top after ECO 1 in build/handoff, with a manifest
+make eco1-proof   # the counter saturation proof on the patched register block (and eco1-proof-rejects)
 make cell-kinds   # the final layouts' cells by kind, and where the hold buffers sit
 make model        # protocol and pipeline models (outside CI)
 make test         # the checks that CI runs
@@ -78,7 +102,7 @@ make test         # the checks that CI runs
 inputs changes. The tools that each step needs, their versions and the make include that calls them are described in
 `tools/README.rst`. The project also needs the installed `signoff` command, which is its sign-off.
 
-`make handoff` writes, for `erciyes_hn` (the block that the die integrates) and for `hn_slice`: the GDS, the LEF
+`make handoff` writes, for `erciyes_hn` (the block that the die integrates, from ECO 1's layout) and for `hn_slice`: the GDS, the LEF
 abstract, Liberty at the slow, fast and typical corners (each written in a session of its own), the final netlist,
 SPEF at each corner, the SDC of the `func` and `shift` modes, and `MANIFEST.txt` with corners, conditions, checksums
 and the commit. None of them is committed.
@@ -86,7 +110,8 @@ and the commit. None of them is committed.
 ## Tests
 
 `make test` is the test command, and `.ci/run` installs what it uses and calls it. It runs the slice and top
-testbenches through sign-off's lock, design, bench, mutants and coverage checks, places the slice, proves the placed
+testbenches through sign-off's lock, design, bench, mutants and coverage checks, applies ECO 1's patches and runs the
+patched bench through the ECO's lock, design and bench checks, places the slice, proves the placed
 netlist equal to the RTL, runs the early sign-off on both levels, and holds the slice's floorplan and placement to
 the floorplan and scan targets. The checks run side by side (`runs/ci_time.rst`), and the run ends with one line
 giving the number of checks passed and failed.
