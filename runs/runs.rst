@@ -313,3 +313,12 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - 0
      - 0
      - 286 cells added
+   * - Release 1.2
+     - slice, top after ECO 1
+     - release runs, SIGNOFF PASS
+     - 0 (slice +74.6, top +146.7)
+     - 0
+     - +8.6, +7.5 (FF)
+     - 0
+     - 0
+     - top 5,400.6
