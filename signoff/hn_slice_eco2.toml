@@ -1,0 +1,89 @@
+include = "signoff/hn_slice_eco2.limits.toml"
+design = "designs/hn_slice.json"
+
+# ECO 2 on release 1.1's routed slice: the RTL and its synthesized netlist are the release's, the layout is the
+# ECO stage's (specification, ECO 2)
+[files]
+synth = "build/hn_slice/synth/hn_slice.v"
+def = "build/hn_slice_eco2/final/hn_slice.def"
+gds = "build/hn_slice_eco2/final/hn_slice.gds"
+
+# start: release 1.1's routed slice, as make builds it from the frozen scripts
+[frozen]
+start = "build/hn_slice/final/hn_slice.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "logic", "clock_tree"]
+reason = "ECO 2 repairs timing under coupling on the released layout: cells may be resized in place, and buffers, delay cells and clones added, while every start cell keeps its place, the logic its function, and the clock tree and scan chains their cells and sinks"
+
+# targets of ECO 2 at the slice (specification, ECO 2)
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "power_mw"
+max = 32.05
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hn_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hn_slice_shift.sdc"]
+
+# port budgets of the partition, derived from the top's: the top's flop, router or merge logic and up to 250 um of
+# spine wire take 750 ps outside; the slice registers its inputs and drives its outputs from flops inside the rest
+# fwd_ready leaves a merge flop: only the clock-to-output and the spine wire lie outside
+[[timing.port]]
+name = "fwd_ready*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan shift: the top passes its scan pins straight through, so the slice keeps the top's quarter period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan is stitched in the layout; the functional comparison holds scan_en low and leaves the scan ports out
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, stitched after global placement and stitched again in the clock tree's order"
+
+# the router's request and acknowledge buses are the 96-bit request layout; the slice reads only the fields that the
+# interface gives a meaning to: an ACQ's opcode and tag are ignored, and an ACK's forward ID is all that it carries
+[[allow]]
+what = "unread_input"
+names = ["ack_data", "req_data[95]", "req_data[94]", "req_data[93]", "req_data[92]", "req_data[38]", "req_data[37]", "req_data[36]", "req_data[35]", "req_data[34]", "req_data[33]", "req_data[32]", "req_data[31]"]
+reason = "fields that the interface defines as ignored on these ports"
