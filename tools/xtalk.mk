@@ -4,6 +4,9 @@
 XTALK_THREADS ?= 4
 XTALK_COUPLING ?= 2
 XTALK_DESIGN ?= erciyes_hn
+# mode (func or shift), and a setup file read after the level's own (FLOW_TRIAL), such as an ECO's
+XTALK_MODE ?= func
+XTALK_SETUP ?=
 
 # $(1) level, $(2) database, $(3) output folder, $(4) coupling factor
 # No target depends on the database, so that an estimate never starts a layout stage.
@@ -11,8 +14,8 @@ define xtalk_run
 @mkdir -p $(3)
 @echo "laypnr -threads $(XTALK_THREADS) tools/xtalk.tcl $(1) $(2) > $(3)/xtalk.log"
 @start=$$(date +%s); \
-  XTALK_DESIGN=$(1) XTALK_DB=$(2) XTALK_OUT=$(3) XTALK_COUPLING=$(4) \
-  laypnr -threads $(XTALK_THREADS) -no_splash -exit tools/xtalk.tcl > $(3)/xtalk.log 2>&1; status=$$?; \
+  XTALK_DESIGN=$(1) XTALK_DB=$(2) XTALK_OUT=$(3) XTALK_COUPLING=$(4) XTALK_MODE=$(XTALK_MODE) \
+  $(if $(XTALK_SETUP),FLOW_TRIAL=$(XTALK_SETUP)) laypnr -threads $(XTALK_THREADS) -no_splash -exit tools/xtalk.tcl > $(3)/xtalk.log 2>&1; status=$$?; \
   grep '^xtalk: ' $(3)/xtalk.log; \
   echo "xtalk: $(1) exit $$status, wall $$(( $$(date +%s) - start )) s"; exit $$status
 endef

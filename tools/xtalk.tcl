@@ -20,6 +20,13 @@ if {[info exists ::env(XTALK_COUPLING)] && $::env(XTALK_COUPLING) ne ""} {
 if {![string is double -strict $coupling]} {
   fail "coupling factor '$coupling' is not a number"
 }
+set xtalk_mode func
+if {[info exists ::env(XTALK_MODE)] && $::env(XTALK_MODE) ne ""} {
+  set xtalk_mode $::env(XTALK_MODE)
+}
+if {$xtalk_mode ni {func shift}} {
+  fail "no mode $xtalk_mode"
+}
 set database $::env(XTALK_DB)
 set out $::env(XTALK_OUT)
 set started [clock milliseconds]
@@ -38,6 +45,10 @@ file mkdir $out
 # load_stage_corners reads BUILD/STAGE/DESIGN.odb, so the database's own folders stand in for both
 load_setup $design
 set ::build_dir [file dirname [file dirname $database]]
+set sdc constraints/${design}_$xtalk_mode.sdc
+if {![file isfile $sdc]} {
+  fail "no constraints $sdc"
+}
 set corners {slow fast}
 load_stage_corners [file tail [file dirname $database]] $corners
 set ::clock_tree_built 1
@@ -57,7 +68,8 @@ if {$faults} {
   fail "the extraction warned of faults in the layout ($faults messages)"
 }
 
-set checks {setup max slow hold min fast}
+# setup at SS, hold at FF and at SS
+set checks {setup max slow hold min fast hold min slow}
 
 proc number {value what} {
   if {![string is double -strict $value] || abs($value) > 1e15} {
@@ -111,7 +123,7 @@ proc same_figures {first second} {
 set plain [figures]
 set plain_ends {}
 foreach {check side scene} $checks {
-  dict set plain_ends $check [end_slacks $side $scene]
+  dict set plain_ends ${check}_$scene [end_slacks $side $scene]
 }
 worst_paths plain
 
@@ -152,12 +164,12 @@ set worst_ends {}
 foreach {check side scene} $checks {
   set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1 \
     -sort_by_slack] 0]
-  dict set worst_ends $check [list [get_full_name [get_property $path startpoint]] \
+  dict set worst_ends ${check}_$scene [list [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
 }
 set_signoff_parts -crosstalk_terms 0
 foreach {check side scene} $checks {
-  lassign [dict get $worst_ends $check] from to
+  lassign [dict get $worst_ends ${check}_$scene] from to
   report_checks -path_delay $side -scenes $scene -from $from -to $to -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 3 -no_line_splits > $out/${check}_${scene}_same.rpt
 }
@@ -165,8 +177,8 @@ set_signoff_parts -crosstalk_terms 1
 
 set failing {}
 foreach {check side scene} $checks {
-  dict set failing $check [end_slacks $side $scene -slack_max 0]
-  set worst [tcl::mathfunc::min 0.0 {*}[dict values [dict get $failing $check]]]
+  dict set failing ${check}_$scene [end_slacks $side $scene -slack_max 0]
+  set worst [tcl::mathfunc::min 0.0 {*}[dict values [dict get $failing ${check}_$scene]]]
   if {abs($worst - min(0.0, [dict get $coupled ${check}_${scene}_ws_ps])) > 0.01} {
     fail "the failing ends' worst $check ($worst) is not the worst slack"
   }
@@ -181,7 +193,7 @@ set summary [open $out/figures.txt w]
 set report [open $out/xtalk.rpt w]
 puts $report "coupling-aware timing estimate of $design"
 puts $report "database $database"
-puts $report "constraints $sdc, corners $corners, parasitics of the router's own extraction"
+puts $report "mode $xtalk_mode, constraints $sdc, corners $corners, parasitics of the router's own extraction"
 puts $report "coupling: set_signoff_aim -coupling $coupling, fitted terms and tree following set apart; the same aim without"
 puts $report "crosstalk terms gave the figures without coupling to 0.01 ps"
 puts $report "script wall [format %.1f $wall] s"
@@ -197,8 +209,8 @@ foreach {check side scene} $checks {
     puts $summary "${key}_with [format %.3f $with]"
     puts "xtalk: $design $key without [format %.3f $without] with [format %.3f $with]"
   }
-  set without [count_failing [dict get $plain_ends $check]]
-  set with [dict size [dict get $failing $check]]
+  set without [count_failing [dict get $plain_ends ${check}_$scene]]
+  set with [dict size [dict get $failing ${check}_$scene]]
   puts $report [format "%-28s %12d %14d" "$check $scene failing ends" $without $with]
   puts $summary "${check}_${scene}_failing_ends_without $without"
   puts $summary "${check}_${scene}_failing_ends_with $with"
@@ -206,7 +218,7 @@ foreach {check side scene} $checks {
 }
 
 foreach {check side scene} $checks {
-  set ends [dict get $failing $check]
+  set ends [dict get $failing ${check}_$scene]
   puts $report ""
   puts $report "== ends that fail $check at $scene with coupling: [dict size $ends]"
   if {![dict size $ends]} {
@@ -215,8 +227,8 @@ foreach {check side scene} $checks {
   puts $report [format "%12s %12s  %s" without with end]
   foreach {name slack} [lsort -stride 2 -index 1 -real $ends] {
     set without -
-    if {[dict exists $plain_ends $check $name]} {
-      set without [format %.3f [dict get $plain_ends $check $name]]
+    if {[dict exists $plain_ends ${check}_$scene $name]} {
+      set without [format %.3f [dict get $plain_ends ${check}_$scene $name]]
     }
     puts $report [format "%12s %12.3f  %s" $without $slack $name]
   }
