@@ -7,6 +7,8 @@ XTALK_DESIGN ?= erciyes_hn
 # mode (func or shift), and a setup file read after the level's own (FLOW_TRIAL), such as an ECO's
 XTALK_MODE ?= func
 XTALK_SETUP ?=
+# 1: a miss under coupling fails the run
+XTALK_REQUIRE_MET ?= 0
 
 # $(1) level, $(2) database, $(3) output folder, $(4) coupling factor
 # No target depends on the database, so that an estimate never starts a layout stage.
@@ -15,6 +17,7 @@ define xtalk_run
 @echo "laypnr -threads $(XTALK_THREADS) tools/xtalk.tcl $(1) $(2) > $(3)/xtalk.log"
 @start=$$(date +%s); \
   XTALK_DESIGN=$(1) XTALK_DB=$(2) XTALK_OUT=$(3) XTALK_COUPLING=$(4) XTALK_MODE=$(XTALK_MODE) \
+  XTALK_REQUIRE_MET=$(XTALK_REQUIRE_MET) \
   $(if $(XTALK_SETUP),FLOW_TRIAL=$(XTALK_SETUP)) laypnr -threads $(XTALK_THREADS) -no_splash -exit tools/xtalk.tcl > $(3)/xtalk.log 2>&1; status=$$?; \
   grep '^xtalk: ' $(3)/xtalk.log; \
   echo "xtalk: $(1) exit $$status, wall $$(( $$(date +%s) - start )) s"; exit $$status
@@ -31,16 +34,33 @@ xtalk:
 	@test -n "$(XTALK_DB)" -a -n "$(XTALK_OUT)" || { echo "xtalk: give XTALK_DB=FILE and XTALK_OUT=FOLDER"; exit 1; }
 	$(call xtalk_run,$(XTALK_DESIGN),$(XTALK_DB),$(XTALK_OUT),$(XTALK_COUPLING))
 
-# bad inputs: a database that is not there, and the slice with a coupling factor of 1, under which no figure moves
+# bad inputs: a database that is not there, the slice with a coupling factor of 1, under which no figure moves, and
+# release 1.1's slice, which misses setup under coupling, with a miss made to fail the run
 xtalk-rejects:
 	@rm -rf build/xtalk/rejects
-	@for case in "missing erciyes_hn build/xtalk/rejects/none/final/erciyes_hn.odb 2 no database" \
-	  "quiet hn_slice build/hn_slice/final/hn_slice.odb 1 coupling moved no figure"; do \
-	  set -- $$case; name=$$1; level=$$2; database=$$3; factor=$$4; shift 4; message="$$*"; \
+	@for case in "missing erciyes_hn build/xtalk/rejects/none/final/erciyes_hn.odb 2 0 no database" \
+	  "quiet hn_slice build/hn_slice/final/hn_slice.odb 1 0 coupling moved no figure" \
+	  "missed hn_slice build/hn_slice/final/hn_slice.odb 2 1 misses under coupling in func"; do \
+	  set -- $$case; name=$$1; level=$$2; database=$$3; factor=$$4; require=$$5; shift 5; message="$$*"; \
 	  mkdir -p build/xtalk/rejects/$$name; \
 	  XTALK_DESIGN=$$level XTALK_DB=$$database XTALK_OUT=build/xtalk/rejects/$$name XTALK_COUPLING=$$factor \
+	    XTALK_REQUIRE_MET=$$require \
 	    laypnr -threads $(XTALK_THREADS) -no_splash -exit tools/xtalk.tcl > build/xtalk/rejects/$$name/xtalk.log 2>&1; \
 	  status=$$?; grep '^xtalk: error' build/xtalk/rejects/$$name/xtalk.log; \
 	  if [ $$status -eq 0 ] || ! grep -q "^xtalk: error $$message" build/xtalk/rejects/$$name/xtalk.log; then \
 	    echo "xtalk.tcl passed the $$name case"; exit 1; fi; \
-	done; echo "xtalk.tcl stopped on both bad inputs"
+	done; echo "xtalk.tcl stopped on every bad input"
+
+# ECO 2's targets under coupling: both levels' final layouts in both modes, each a miss failing the run
+XTALK_ECO2 := hn_slice:build/hn_slice_eco2/final/hn_slice.odb:flow/hn_slice_eco2/setup.tcl \
+  erciyes_hn:build/erciyes_hn_eco2/final/erciyes_hn.odb:flow/erciyes_hn_eco2/setup.tcl
+.PHONY: xtalk-eco2
+xtalk-eco2:
+	@failed=""; for entry in $(XTALK_ECO2); do \
+	  IFS=: read level database setup <<< "$$entry"; \
+	  for mode in func shift; do \
+	    $(MAKE) --no-print-directory xtalk XTALK_DESIGN=$$level XTALK_DB=$$database XTALK_SETUP=$$setup \
+	      XTALK_MODE=$$mode XTALK_REQUIRE_MET=1 XTALK_OUT=build/xtalk/eco2/$$level-$$mode || failed="$$failed $$level-$$mode"; \
+	  done; \
+	done; [ -z "$$failed" ] || { echo "xtalk-eco2: misses or failures in$$failed"; exit 1; }; \
+	echo "xtalk-eco2: both levels meet setup and hold under coupling in func and shift"

@@ -55,6 +55,11 @@ set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 
+# a database keeps the aim that its flow set (a trial's): the figures without coupling start with none
+set_signoff_aim -off
+set_signoff_parts -reset
+set_signoff_parts -noise_cures 0
+
 # extraction only warns of faults such as open nets, which would leave wires out of the estimate
 with_output_to_variable extraction_log {
   read_extraction
@@ -253,4 +258,19 @@ foreach {check side scene} $checks {
 close $report
 close $summary
 puts "xtalk: $design report $out/xtalk.rpt"
+
+# with XTALK_REQUIRE_MET=1 a miss under coupling fails the run, as ECO 2's targets ask
+if {[info exists ::env(XTALK_REQUIRE_MET)] && $::env(XTALK_REQUIRE_MET) eq "1"} {
+  set misses {}
+  foreach {check side scene} $checks {
+    set worst [dict get $coupled ${check}_${scene}_ws_ps]
+    if {$worst < 0} {
+      lappend misses "$check at $scene [format %.3f $worst] ps"
+    }
+  }
+  if {[llength $misses]} {
+    fail "misses under coupling in $xtalk_mode: [join $misses {, }]"
+  }
+  puts "xtalk: $design meets setup and hold under coupling in $xtalk_mode"
+}
 exit 0
