@@ -18,24 +18,30 @@ endef
 -include model/model.mk
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 
 .PHONY: all test model signoff handoff
-all: final-hn_slice views-hn_slice final-erciyes_hn gds-erciyes_hn eco1-final
+all: final-hn_slice views-hn_slice final-erciyes_hn gds-erciyes_hn eco1-final eco2
 
-# Whole sign-off of the slice and of the top after ECO 1, one at a time, then the project's own checks of what
-# sign-off doesn't judge, on the ECO's final netlist. Every step runs whatever an earlier one gave, and the list of
-# failed steps ends the run. Release 1.1's top is rebuilt as the ECO's start and not signed off again.
+# Whole sign-off of both levels after ECO 2, one at a time, then the project's own checks of what sign-off doesn't
+# judge, on the ECO 2 netlists and layouts. Every step runs whatever an earlier one gave, and the list of failed
+# steps ends the run. Release 1.1's slice and ECO 1's top are rebuilt as the ECO's starts and not signed off again.
 SIGNOFF_WHOLE_JOBS ?= 4
-SIGNOFF_STEPS := "signoff run signoff/hn_slice.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
-  "signoff run signoff/erciyes_hn_eco1.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
-  "signoff run signoff/erciyes_hn_eco1.toml --only power,ir -D workload=test=onestorm -j $(SIGNOFF_WHOLE_JOBS) \
-  --out build/signoff/erciyes_hn_eco1-onestorm" \
-  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco1-onestorm" \
-  "$(MAKE) --no-print-directory netlist-checks $(ECO1_NETLIST_CHECKS)" \
-  "$(MAKE) --no-print-directory flat-timing $(ECO1_FLAT)" "$(MAKE) --no-print-directory targets $(ECO1_FLAT)" \
-  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco1 --slice build/signoff/hn_slice" \
+ECO2_NETLIST_CHECKS := SLICE_NETLIST=build/hn_slice_eco2/final/hn_slice.v \
+  TOP_NETLIST=build/erciyes_hn_eco2/final/erciyes_hn.v TOP_DESIGN=designs/erciyes_hn_eco1.json CHECKS_DIR=build/checks-eco2
+ECO2_FLAT := FLAT_TOP_OUT=build/signoff/erciyes_hn_eco2 FLAT_SLICE_OUT=build/signoff/hn_slice_eco2 FLAT_DIR=build/flat-eco2
+SIGNOFF_STEPS := "signoff run signoff/hn_slice_eco2.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "signoff run signoff/erciyes_hn_eco2.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "signoff run signoff/erciyes_hn_eco2.toml --only power,ir -D workload=test=onestorm -j $(SIGNOFF_WHOLE_JOBS) \
+  --out build/signoff/erciyes_hn_eco2-onestorm" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco2-onestorm" \
+  "$(MAKE) --no-print-directory netlist-checks $(ECO2_NETLIST_CHECKS)" \
+  "$(MAKE) --no-print-directory flat-timing $(ECO2_FLAT)" "$(MAKE) --no-print-directory targets $(ECO2_FLAT)" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco2 --slice build/signoff/hn_slice_eco2" \
   "$(MAKE) --no-print-directory check-floorplan-hn_slice" \
-  "$(MAKE) --no-print-directory check-floorplan-erciyes_hn_eco1"
+  "$(MAKE) --no-print-directory check-floorplan-erciyes_hn_eco2" \
+  "$(MAKE) --no-print-directory check-eco2-slice-pins" \
+  "$(MAKE) --no-print-directory xtalk-eco2"
 signoff: all
 	@failed=""; start=$$(date +%s); \
 	for step in $(SIGNOFF_STEPS); do \
@@ -46,13 +52,13 @@ signoff: all
 	[ -z "$$failed" ] || { echo "make signoff: failed$$failed"; exit 1; }; \
 	echo "make signoff: every step passed"
 
-# views for chip integration, from the final layouts (the top's from ECO 1): GDS, LEF abstract, Liberty at each
-# corner, the final netlist, SPEF and the SDC of each mode, with a manifest of their corners and the commit; none of
-# them is committed
+# views for chip integration, from the ECO 2 layouts: GDS, LEF abstract, Liberty at each corner, the final netlist,
+# SPEF and the SDC of each mode, with a manifest of their corners and the commit; none of them is committed
 HANDOFF := build/handoff
-handoff: handoff-check-stage all views-hn_slice views-erciyes_hn_eco1 parasitics-hn_slice parasitics-erciyes_hn_eco1
+handoff: handoff-check-stage all views-hn_slice_eco2 views-erciyes_hn_eco2 parasitics-hn_slice_eco2 \
+  parasitics-erciyes_hn_eco2
 	rm -rf $(HANDOFF)
-	for entry in hn_slice:build/hn_slice erciyes_hn:build/erciyes_hn_eco1; do \
+	for entry in hn_slice:build/hn_slice_eco2 erciyes_hn:build/erciyes_hn_eco2; do \
 	  level=$${entry%%:*}; from=$${entry#*:}; \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $$from/final/$$level.gds $$from/final/$$level.v $$from/views/$$level.lef \
@@ -77,7 +83,7 @@ check-handoff-manifest-rejects:
 # checks that CI runs on every landing, each a target of its own
 # coverage joins from the RTL freeze on
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
-CI_CHECKS := ci-function-erciyes_hn ci-function-hn_slice ci-function-erciyes_hn_eco1 ci-place-hn_slice \
+CI_CHECKS := ci-function-erciyes_hn ci-function-hn_slice ci-function-erciyes_hn_eco1 ci-lock-eco2 ci-place-hn_slice \
   ci-equivalence-hn_slice ci-early-hn_slice ci-early-erciyes_hn ci-floorplan-hn_slice ci-floorplan-rejects
 
 # two checks at a time on 15 cores: the top's function check, the longest, takes 11 from the start, and the others
@@ -114,6 +120,11 @@ ci-function-erciyes_hn:
 ci-function-erciyes_hn_eco1: eco1-sources
 	signoff run signoff/erciyes_hn_eco1.toml --only lock,design,bench -j $(CI_CORES) \
 	  --out build/ci/function-erciyes_hn_eco1
+
+# ECO 2: the lock of both levels' configurations; the ECO's bench is ECO 1's
+ci-lock-eco2:
+	signoff run signoff/hn_slice_eco2.toml --only lock -j 1 --out build/ci/lock-hn_slice_eco2
+	signoff run signoff/erciyes_hn_eco2.toml --only lock -j 1 --out build/ci/lock-erciyes_hn_eco2
 
 ci-place-hn_slice: place-hn_slice
 

@@ -1,12 +1,14 @@
 """Picture of an ECO's region: the cells of the start layout in grey, fill darker, the cells that the ECO added in
-red and its tap buffers in yellow, drawn from the two DEF files and the cells' LEF sizes."""
+red, its tap buffers in yellow and the start cells that it resized in blue, drawn from the two DEF files and the
+cells' LEF sizes. With --whole the picture shows the whole die, and each changed cell takes at least two pixels."""
 
 import argparse
 import re
 import struct
 import zlib
 
-COLOURS = {"start": (150, 150, 150), "fill": (55, 55, 55), "added": (230, 40, 40), "tap": (250, 220, 40)}
+COLOURS = {"start": (150, 150, 150), "fill": (55, 55, 55), "added": (230, 40, 40), "tap": (250, 220, 40),
+           "resized": (40, 110, 250)}
 
 
 def components(path):
@@ -49,6 +51,7 @@ def main():
     parser.add_argument("--tap-prefix", default="eco1_tap")
     parser.add_argument("--pixels-per-um", type=float, default=12.0)
     parser.add_argument("--margin", type=float, default=4.0)
+    parser.add_argument("--whole", action="store_true")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -58,15 +61,22 @@ def main():
     added = [name for name in final if name not in start and not final[name][0].startswith(("FILLER", "DECAP"))]
     if not added:
         raise SystemExit("eco_picture: the final layout adds no cell")
-    xs = [final[name][1] for name in added]
-    ys = [final[name][2] for name in added]
-    x0, y0 = min(xs) - args.margin, min(ys) - args.margin
-    x1, y1 = max(xs) + args.margin, max(ys) + args.margin
+    resized = [name for name in final if name in start and final[name][0] != start[name][0]]
+    if args.whole:
+        text = open(args.final).read()
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+        x0, y0, x1, y1 = die
+    else:
+        xs = [final[name][1] for name in added]
+        ys = [final[name][2] for name in added]
+        x0, y0 = min(xs) - args.margin, min(ys) - args.margin
+        x1, y1 = max(xs) + args.margin, max(ys) + args.margin
     scale = args.pixels_per_um
     width, height = int((x1 - x0) * scale) + 1, int((y1 - y0) * scale) + 1
     pixels = bytearray(width * height * 3)
 
-    def draw(name, colour):
+    def draw(name, colour, least=0):
         master, x, y = final[name]
         if master not in size:
             raise SystemExit(f"eco_picture: no LEF size for {master}")
@@ -75,19 +85,24 @@ def main():
             return
         left, right = max(0, int((x - x0) * scale)), min(width, int((x + w - x0) * scale))
         top, bottom = max(0, int((y1 - y - h) * scale)), min(height, int((y1 - y) * scale))
+        right = min(width, max(right, left + least + 1))
+        bottom = min(height, max(bottom, top + least + 1))
         for row in range(top + 1, bottom):
             for column in range(left + 1, right):
                 pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] = bytes(colour)
 
-    added_set = set(added)
+    changed = set(added) | set(resized)
+    least = 2 if args.whole else 0
     for name, (master, x, y) in final.items():
-        if name in added_set:
+        if name in changed:
             continue
         draw(name, COLOURS["fill"] if master.startswith(("FILLER", "DECAP")) else COLOURS["start"])
+    for name in resized:
+        draw(name, COLOURS["resized"], least)
     for name in added:
-        draw(name, COLOURS["tap"] if name.startswith(args.tap_prefix) else COLOURS["added"])
+        draw(name, COLOURS["tap"] if name.startswith(args.tap_prefix) else COLOURS["added"], least)
     write_png(args.out, width, height, pixels)
-    print(f"eco_picture: {len(added)} added cells, region x {x0:.1f} to {x1:.1f} um, y {y0:.1f} to {y1:.1f} um, "
+    print(f"eco_picture: {len(added)} added cells, {len(resized)} resized, region x {x0:.1f} to {x1:.1f} um, y {y0:.1f} to {y1:.1f} um, "
           f"{width} x {height} pixels")
 
 
