@@ -540,6 +540,119 @@ following.
      - 154.418 mW
      - at most 154.72 mW
 
+ECO 2
+-----
+
+Release 1.2 is signed off, but sign-off times both levels without crosstalk, and the run record Coupling-aware
+timing estimate shows that its layouts fail once the router's timer adds what switching neighbours do to a net's
+delay. At SS the slice misses setup by 93.3 ps on 614 ends, every one launched by seven registers whose first gates
+drive slow edges, and the top after ECO 1 misses it by 30.6 ps on six ``parity_count`` ends behind ECO 1's
+single-drive enable cells with 18 to 31 loads. Hold misses at FF by up to 7.0 ps on nine of the slice's input-port
+ends, and by up to 11.5 ps on 18 of the top's (``scan_in``, ``mreq_data`` into the router's skid registers and the
+die-to-die output's write data). Release 1.3 repairs these as a timing ECO on the released routed databases, not by
+a new layout. The RTL, the testbenches, ECO 1's patches and every script that builds release 1.2 stay as they are.
+
+Coupling analysis
+~~~~~~~~~~~~~~~~~
+
+ECO 2 is judged by the router's coupling-aware timer with the settings of that run record: the final database at SS
+and FF, the router's own extraction of the routed wires, and the timer's coupling terms at a factor of 2, with its
+fitted terms and its tree following set apart, so that timing moves by coupling alone. A late edge is put off by the
+net's share of coupled wire and by the neighbours whose timing windows meet it, and an early edge is hastened by that
+share, its input slew and the gate. Setup is read at SS, hold at FF and at SS, in ``func`` and in ``shift``. The
+ECO stages repair with the same timer turned on, and turn it off before they save a database, so that the final
+stage, the views and sign-off time without coupling as before.
+
+The estimate leaves out:
+
+- glitch noise: a quiet net that a neighbour throws is not judged, only the delay of switching nets;
+- coupling inside the slice as the top sees it: the slice's Liberty views are written without coupling, so the
+  top's estimate adds coupling only on the top's own nets, and the slice's own estimate covers its inside;
+- timing across the levels with coupling in one session (flat), unless a run record says it was run;
+- a separate extraction at each corner: one extraction serves SS and FF, as for the final stage;
+- what sign-off would add: sign-off does not time crosstalk, so no figure of sign-off rests on the estimate.
+
+Plan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - order
+     - the slice first, on release 1.1's routed slice; its views (Liberty at each corner, one corner a session, and
+       the GDS) are then written from the ECO 2 layout; then the top, on ECO 1's routed top with those views; the
+       slice's abstract keeps its pins, so the top's pins and wires to the slices stay
+   * - timer
+     - the coupling-aware timer above, on at both levels during repair; the router's cures against coupling stay
+       off (tools README), so only timing drives the changes
+   * - setup at the slice
+     - the seven launch registers' first gates in the collapse unit, the owner table and the forward-chain table:
+       in-place resizing, that is a faster threshold of the same footprint or a stronger drive where the row has
+       free sites to the right of the cell; the launch registers themselves are scan flops on the clock tree and
+       keep their size
+   * - setup at the top
+     - ECO 1's single-drive enable and clear cells with 18 to 31 loads: upsized in place, or cloned with the loads
+       split between the copies, the clone placed in free sites beside its loads
+   * - hold at both levels
+     - delay cells in free sites at the capture side of the port paths and of the die-to-die output's write data,
+       each on the net into the failing register, so that no other end loses setup
+   * - what stays
+     - no start cell moves or goes; a resized cell keeps its origin, and one whose new footprint would meet a
+       neighbour keeps its start size; the clock tree keeps its cells, places and sinks, and each scan chain its
+       flops and their order (a delay cell may stand on a chain's link); ports, pins, pin order and outline stay;
+       the logic keeps its function, with only sizes, buffers, delay cells and clones new
+   * - routing
+     - the fill comes out for the repair and goes back before routing; the nets of every new or resized cell are
+       routed again incrementally, and every other net keeps its wires; then the final stage, the DEF, the GDS and
+       the views, with the thread count pinned and each stage's wall time recorded
+
+Sign-off judges each level under an ECO 2 configuration of its own, against the level's limits (``hn_slice_eco2``
+and ``erciyes_hn_eco2``). Its ``frozen`` check compares the final layout with the start: ports, pins, pin order,
+outline, placement, logic and clock tree. The top's configuration takes the slice's views from its ECO 2 layout.
+The targets of ECO 2 are those of release 1.2 but for the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - ECO 2
+   * - cells added, each level
+     - none
+     - at most 600
+   * - start cells moved or removed
+     - none
+     - none
+   * - setup at SS with coupling, ``func`` and ``shift``, each level
+     - slice -93.3 ps, top -30.6 ps
+     - at least 0 ps
+   * - hold at FF and at SS with coupling, ``func`` and ``shift``, each level
+     - slice -7.0 ps (FF) and -11.9 ps (SS), top -11.5 ps (FF) and -7.2 ps (SS)
+     - at least 0 ps
+   * - setup at SS, sign-off, slice
+     - +74.6 ps
+     - at least +40 ps
+   * - setup at SS, sign-off, top
+     - +146.7 ps
+     - at least +100 ps
+   * - hold at FF, sign-off, each level
+     - slice +8.6 ps, top +7.5 ps
+     - at least +5 ps
+   * - power at the storm, slice
+     - 31.727 mW
+     - at most 32.05 mW
+   * - power at the storm, block (four slices in)
+     - 154.469 mW
+     - at most 156.0 mW
+   * - longest ``clk`` scan chain
+     - 1,713
+     - 1,713, every chain's flops and order unchanged
+
+Every other limit of release 1.2 holds: the drop of each level and their sum, SLVT share, the mutant bars, flat
+timing in both modes, and the memory test through the TAP.
+
 Verification
 ------------
 
