@@ -354,3 +354,102 @@ frozen check, which leaves fill out, and the crossings and timing exceptions, no
      - Done. Run record ECO 1 with its figures before and after repair, a row in the runs table, and the README's
        status of release 1.2 with ECO 1's targets.
      - the ECO's whole sign-off with ``--record``, and run record ECO 1
+
+ECO 2 plan review
+-----------------
+
+The plan of ECO 2 (specification, section ECO 2) was reviewed from the requirements and the plan alone, before the
+ECO stages were written. Its cases were then worked through the ECO stages' rounds on both levels and the
+coupling-aware estimate of each final layout. The figures come from run record ECO 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - X-1
+     - The coupled figures are read in the repair session. Incremental routing then changes the wires, and so the
+       neighbours, of nets that no repair touched, and nothing measures coupling again on the saved database or in
+       ``make signoff``.
+     - high
+     - Done. It happened: the first round at the slice reached the margin before routing, and after routing
+       ``sts_ready``, whose nets the incremental global route had taken up, missed by 76.6 ps. The stage now runs
+       in rounds, each judging the saved and extracted database of the round before, until one finds no miss
+       (three at most). ``make signoff`` runs the estimate on both final layouts in both modes with a miss failing
+       the step (``make xtalk-eco2``), which fails on release 1.1's slice (``make xtalk-rejects``).
+     - ``make xtalk-eco2``; the rounds' figures in run record ECO 2
+   * - X-2
+     - A path through a slice pin is timed in two halves, the top's with the slice's Liberty written without
+       coupling and the slice's with its port budgets. Coupling between top wires and slice wires at the slice's
+       edge, or of top M7 over slice M6, is in neither estimate.
+     - high
+     - Kept as a limit. The router's coupling terms need the wires of both levels in one database, and flat timing
+       runs in the static timer from netlists and SPEF, which carries no timing windows. The integration notes
+       list it. The slice's port budgets and the top's margins are unchanged from release 1.2.
+     - not run; integration notes, Known limits
+   * - X-3
+     - In-place sizing of the launch registers' first gates may not recover 93.3 ps on 614 ends, and the slice's
+       row names no buffering or cloning.
+     - high
+     - Done. Repair at the slice may size, buffer, clone and swap like pins on the whole path, not only the first
+       gate. It needed sizing alone: 141 start cells resized (mostly to a faster threshold of the same footprint)
+       and no buffer. The worst path, from ``u_clp.tail[17][3]``, went from -93.3 ps to +45.4 ps under coupling.
+     - run record ECO 2, by launch register
+   * - X-4
+     - The slice's worst hold miss under coupling is at SS (-11.9 ps on two ends), which the plan gives no ends or
+       fix for, and it sets no order between setup and hold repair.
+     - high
+     - Done. Each round repairs setup first and hold second, at both corners at once, and the next round judges
+       setup, hold at FF and hold at SS together. The SS ends were scan links: ``s3_line[15]`` from
+       ``scan_in[2]`` and ``u_trk.g_entry[1].line_q[24]`` at the slice, and a merge buffer flop at the top, whose
+       FF misses were the same ends. Hold at SS reads +19.2 ps at the slice and +7.2 ps at the top after ECO 2.
+     - run record ECO 2; ``make xtalk-eco2``
+   * - X-5
+     - A cell resized to a larger footprint, or a new cell in freed sites, can lie under other nets' wires, which
+       then must be routed again.
+     - medium
+     - Kept, and measured. The router reroutes what it must, and sign-off's ``nets_rerouted`` counts every net
+       whose wires changed. The rounds judge the rerouted result, and the router's check and sign-off's drc judge
+       the wires.
+     - sign-off's frozen and drc checks on both levels
+   * - X-6
+     - A delay cell on a register's input net also delays every long path into that pin, and adds more at SS than
+       at FF.
+     - medium
+     - Done. Hold repair puts each delay cell on the pin that misses, only where hold misses (no padding of ends
+       that meet), and the next round checks setup at SS with coupling on every end. Two of the top's delay cells
+       stand on write data pins of the die-to-die output's memory (``wdata_in[33]`` and ``[34]`` of
+       ``u_d2d_out.u_rf_hi``), whose hold and setup come from its typical-only view, as every memory pin's do.
+     - run record ECO 2: setup under coupling after the hold cells; sign-off's slack check
+   * - X-7
+     - Glitch noise, coupling onto clock nets and ends that pass only because timing windows are apart are left
+       out, while the ECO makes some drivers stronger, and the target margin is 0 ps.
+     - medium
+     - Kept as a limit. The repair aims at 10 ps of setup and 2 ps of hold under coupling. No noise check is run.
+       The integration notes list what the estimate leaves out.
+     - not run; integration notes, Known limits
+   * - X-8
+     - The plan's start is unclear, and ``make`` could rebuild a start whose wires differ from the measured one.
+     - medium
+     - Done. The slice's start is release 1.1's routed slice, which release 1.2 kept, and the top's is ECO 1's
+       routed top. A clean build of release 1.3 rebuilds both, and their DEF checksums are compared with a build of
+       release 1.2. The ECO is a timer-driven repair with fixed settings, not a list of edits.
+     - run record Release 1.3, DEF checksums
+   * - X-9
+     - The frozen check is not defined for fill, taps, clones and delay cells on scan links.
+     - low
+     - Done. Sign-off's frozen check leaves fill out and counts every other start cell. The scan shift simulation
+       runs through all 20 chains on the ECO 2 netlists.
+     - sign-off's frozen check; the netlist checks in ``make signoff``
+   * - X-10
+     - Only the slice's Liberty and GDS are rebuilt, so flat timing and the hand-off would use its old netlist,
+       SPEF and LEF.
+     - low
+     - Done. Flat timing reads both levels' ECO 2 netlists and parasitics from their sign-off runs, and the
+       hand-off takes every view from ECO 2. The slice's ECO 2 abstract equals the release's
+       (``make check-eco2-slice-pins``).
+     - ``make signoff`` (flat timing, check-eco2-slice-pins); ``make handoff``

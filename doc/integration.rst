@@ -593,13 +593,20 @@ Known limits
 - The timing models leave out path exceptions with ``-to`` or ``-through`` (the crossings' ``set_max_delay``), so
   they time those paths tighter than the SDC does. The netlist, SPEF and SDC give the exact figures.
 - The SPEF files of the three corners are one extraction.
-- Sign-off times both levels without crosstalk, and since release 1.1 the router's own cures against coupling are
-  turned off at both levels. The router's coupling-aware timer was run on the release 1.1 layouts as an estimate,
-  not as sign-off (run record Coupling-aware timing estimate). It takes the slice's setup at SS from +63.9 ps (flow,
-  slice) to -93.3 ps on 614 ends, all launched from seven registers, and its hold at FF from +8.6 ps to -7.0 ps on
-  9 ends reached from input ports. The top's setup at SS still meets, at +41.8 ps against +148.2 ps (flow, top), and
-  its hold at FF falls from +8.4 ps to -11.5 ps on 18 ends, 16 of them reached from input ports. Noise on quiet nets
-  is not analysed.
+- Sign-off times both levels without crosstalk. Release 1.3 (ECO 2) repairs both levels under the router's
+  coupling-aware timer, and ``make signoff`` runs that estimate on both final layouts in ``func`` and ``shift``,
+  failing on any miss (run record ECO 2). The estimate covers the delay that switching neighbours add to late edges
+  and take from early ones, on every net of each level's own layout, at SS and FF from one extraction. It does not
+  cover noise on quiet nets (glitches on resets, enables or scan controls), coupling onto the clock nets beyond what
+  the tree's own delays show, wires of one level beside wires of the other (top wires in the channels beside slice
+  wires, or top M7 over slice M6), or a path through a slice pin as one path: the top reads the slice from its
+  Liberty views, which are written without coupling, and the slice reads the top through its port budgets. Flat
+  timing across the levels is without coupling. The repair aims at 10 ps of setup and 2 ps of hold under coupling,
+  which is all the margin these effects have.
+- The router's own cures against coupling stay off in the release layouts. The next full layout of either level
+  will run its flow with the router's coupling-aware timer and the cures on from global placement, as the trial on
+  the slice did (run record Coupling cures trial: setup and hold met under coupling at routing for 573 more cells),
+  so that coupling is repaired in the flow rather than by an ECO.
 - The constraints time the ``func`` and ``shift`` modes only. Capture, with ``test_mode`` high and ``scan_en`` low,
   has no mode of its own.
 - No capture pattern is generated or simulated here. The capture procedure and the flops to mask at unload

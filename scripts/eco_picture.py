@@ -1,6 +1,7 @@
 """Picture of an ECO's region: the cells of the start layout in grey, fill darker, the cells that the ECO added in
 red, its tap buffers in yellow and the start cells that it resized in blue, drawn from the two DEF files and the
-cells' LEF sizes. With --whole the picture shows the whole die, and each changed cell takes at least two pixels."""
+cells' LEF sizes. With --whole the picture shows the whole die without fill, other cells dimmed, and each changed
+cell takes at least three pixels."""
 
 import argparse
 import re
@@ -8,7 +9,7 @@ import struct
 import zlib
 
 COLOURS = {"start": (150, 150, 150), "fill": (55, 55, 55), "added": (230, 40, 40), "tap": (250, 220, 40),
-           "resized": (40, 110, 250)}
+           "resized": (40, 110, 250), "dim": (70, 70, 70)}
 
 
 def components(path):
@@ -25,7 +26,7 @@ def components(path):
 def sizes(paths):
     found = {}
     for path in paths:
-        for match in re.finditer(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.S):
+        for match in re.finditer(r"^MACRO (\S+)\s*$.*?SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.S | re.M):
             found[match.group(1)] = (float(match.group(2)), float(match.group(3)))
     return found
 
@@ -61,7 +62,8 @@ def main():
     added = [name for name in final if name not in start and not final[name][0].startswith(("FILLER", "DECAP"))]
     if not added:
         raise SystemExit("eco_picture: the final layout adds no cell")
-    resized = [name for name in final if name in start and final[name][0] != start[name][0]]
+    resized = [name for name in final if name in start and final[name][0] != start[name][0]
+               and not final[name][0].startswith(("FILLER", "DECAP"))]
     if args.whole:
         text = open(args.final).read()
         units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -92,11 +94,15 @@ def main():
                 pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] = bytes(colour)
 
     changed = set(added) | set(resized)
-    least = 2 if args.whole else 0
+    least = 3 if args.whole else 0
     for name, (master, x, y) in final.items():
         if name in changed:
             continue
-        draw(name, COLOURS["fill"] if master.startswith(("FILLER", "DECAP")) else COLOURS["start"])
+        if master.startswith(("FILLER", "DECAP")):
+            if not args.whole:
+                draw(name, COLOURS["fill"])
+        else:
+            draw(name, COLOURS["dim"] if args.whole and size.get(master, (0, 0))[1] < 1 else COLOURS["start"])
     for name in resized:
         draw(name, COLOURS["resized"], least)
     for name in added:
