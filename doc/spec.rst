@@ -588,16 +588,20 @@ Plan
      - the coupling-aware timer above, on at both levels during repair; the router's cures against coupling stay
        off (tools README), so only timing drives the changes
    * - setup at the slice
-     - the seven launch registers' first gates in the collapse unit, the owner table and the forward-chain table:
-       in-place resizing, that is a faster threshold of the same footprint or a stronger drive where the row has
-       free sites to the right of the cell; the launch registers themselves are scan flops on the clock tree and
-       keep their size
+     - the paths from the seven launch registers through the collapse unit, the owner table and the forward-chain
+       table: in-place resizing, that is a faster threshold of the same footprint or a stronger drive where the row
+       has free sites to the right of the cell, and buffers or clones where sizing is not enough; the launch
+       registers themselves are scan flops on the clock tree and keep their size
    * - setup at the top
-     - ECO 1's single-drive enable and clear cells with 18 to 31 loads: upsized in place, or cloned with the loads
+     - ECO 1's single-drive enable and clear cells with 18 to 31 loads: resized in place, or cloned with the loads
        split between the copies, the clone placed in free sites beside its loads
    * - hold at both levels
-     - delay cells in free sites at the capture side of the port paths and of the die-to-die output's write data,
-       each on the net into the failing register, so that no other end loses setup
+     - delay cells in free sites at the capture side of the port paths, the scan links and the die-to-die output's
+       write data, each on the pin that misses and only where hold misses, so that no other end loses setup
+   * - rounds
+     - setup first, then hold, in one round; each round is routed and saved, and the next round judges the routed
+       and extracted result at SS and FF together, because rerouting moves the wires of nets that no repair
+       touched; rounds stop when one finds no miss, three at most
    * - what stays
      - no start cell moves or goes; a resized cell keeps its origin, and one whose new footprint would meet a
        neighbour keeps its start size; the clock tree keeps its cells, places and sinks, and each scan chain its

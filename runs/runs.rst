@@ -322,3 +322,21 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - 0
      - 0
      - top 5,400.6
+   * - Coupling cures trial
+     - slice
+     - placement to routing, the router's cures on, alone and with its coupling-aware timer
+     - alone -93.3, with the timer +37.3 with coupling
+     - alone -23,832.3, with the timer 0
+     - alone -11.9 (SS), with the timer +7.9 (FF) with coupling
+     - 0
+     - 0
+     - with the timer 4,462.9 (+573 cells)
+   * - ECO 2
+     - slice, top after ECO 1
+     - rounds of repair under coupling and final stages; estimate on the final layouts
+     - slice +6.0, top +13.3 with coupling
+     - 0
+     - slice +2.3, top +2.3 (FF) with coupling
+     - 0
+     - 0
+     - slice 13 cells added, 141 resized; top 23 added, 7 resized
