@@ -34,7 +34,7 @@ SIGNOFF_STEPS := "signoff run signoff/hn_slice_eco2.toml -j $(SIGNOFF_WHOLE_JOBS
   "signoff run signoff/erciyes_hn_eco2.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
   "signoff run signoff/erciyes_hn_eco2.toml --only power,ir -D workload=test=onestorm -j $(SIGNOFF_WHOLE_JOBS) \
   --out build/signoff/erciyes_hn_eco2-onestorm" \
-  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco2-onestorm" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco2-onestorm --slice build/signoff/hn_slice_eco2" \
   "$(MAKE) --no-print-directory netlist-checks $(ECO2_NETLIST_CHECKS)" \
   "$(MAKE) --no-print-directory flat-timing $(ECO2_FLAT)" "$(MAKE) --no-print-directory targets $(ECO2_FLAT)" \
   "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco2 --slice build/signoff/hn_slice_eco2" \
