@@ -340,3 +340,12 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - 0
      - 0
      - slice 13 cells added, 141 resized; top 23 added, 7 resized
+   * - Release 1.3
+     - slice, top after ECO 1, both after ECO 2
+     - release runs, SIGNOFF PASS
+     - 0 (slice +75.8, top +146.4)
+     - 0
+     - +10.8, +10.0 (FF)
+     - 0
+     - 0
+     - slice 4,421.3, top 5,401.9
