@@ -221,14 +221,15 @@ Results
 -------
 
 Two analyses give the drop. Sign-off's ir check, on the final layout with the power of a simulated workload, is the
-figure that is signed off. The vectorless estimate (``make ir-erciyes_hn`` and ``make ir-onestorm-erciyes_hn``) loads
-the top with the peak figures above and shows where a busy slice sits worst. It is harder than sign-off, since it
-takes 45 mW a slice against their 31.7 mW and every top input at an activity of 0.2. Each figure is the worst
+figure that is signed off. The vectorless estimate (``make ir-erciyes_hn`` and ``make ir-onestorm-erciyes_hn``)
+loads the top with the peak figures above and shows where a busy slice sits worst. It is harder than sign-off, since
+it takes 45 mW a slice against their 31.7 mW and every top input at an activity of 0.2. Each figure is the worst
 instance drop as a share of 0.7 V, and slice figures at the top are the drop at that slice's pins. The sign-off
-figures are those of the release 1.1 layout, which ``make signoff`` built from a clean clone of release 1.1 (the
-integration notes name its runs). The estimate ran on a build of the same layout stage inputs, whose final DEF files
-are byte-identical to the release build's. All of them rest on the memories' typical views and the specification's
-macro power, so they are estimates.
+figures are those of release 1.3, the layouts after ECO 2, from the whole sign-off runs of the release build and the
+one-slice storm run of its ``make signoff`` (run record Release 1.3). ECO 2 changes no part of the grid, and its
+cells move the drops by no more than 0.001 of a point against release 1.1's. The estimate ran on release 1.1's
+layout, on a build whose final DEF files are byte-identical to release 1.1's release build. All of them rest on the
+memories' typical views and the specification's macro power, so they are estimates.
 
 The slice's own drop under the slice storm is 0.365% on VDD and 0.361% on VSS against its 0.6% (sign-off, slice),
 and each rail's figure is the slice's share in the sums of that rail below. The top's figures come from its whole
@@ -262,7 +263,7 @@ their Liberty power and the specification's figure. The top's own cells differ b
      - even storm (``storm``)
      - 0.430% / 0.413%
      - 0.365% / 0.361%
-     - 0.794%
+     - 0.795%
      - 0.993%
    * - ``u_slice2`` pins
      - even storm (``storm``)
@@ -302,10 +303,10 @@ their Liberty power and the specification's figure. The top's own cells differ b
      - 1.108%
    * - ``u_slice3`` pins
      - one-slice storm (``onestorm``)
-     - 0.389% / 0.356%
+     - 0.390% / 0.357%
      - 0.365% / 0.361%
      - 0.754%
-     - 0.942%
+     - 0.943%
 
 .. list-table:: Estimate, worst drop of each rail (VDD / VSS)
    :header-rows: 1

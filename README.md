@@ -9,22 +9,45 @@ BIST behind a TAP. It is built in ASAP7 for 800 MHz with 24 SRAM macros.
 
 ![routed top level: four slices at the corners, the spine between them](runs/release11_erciyes_hn.png)
 
-Both levels are **signed off**, and **release 1.2 is cut**: it is commit 8ed7f02. Release 1.2 is release 1.1
-with ECO 1 at the top: a `PARITY_COUNT` register at 0x0040 that counts the die-to-die requests dropped for a failed
-parity check, and version 2 in `ID`. ECO 1 was made as a production ECO on release 1.1's routed top database, with
-286 cells added and none of release 1.1's moved or removed (run record ECO 1, `runs/eco1.rst`); the slice is
-release 1.1's. On a clean build, `make signoff` and then `signoff run --release` gave SIGNOFF PASS at `hn_slice` and
-at `erciyes_hn_eco1`, the top after ECO 1, with the lock of the specification's limits, the RTL and the testbenches
-passing, and every check of the project's own passed on the same build (run record Release 1.2,
-`runs/release12.rst`). The RTL, testbench and memory model changes of ECO 1 are patches in `eco/` that the build
-applies to copies under `build/`, so `rtl/` and `tb/` stay release 1.1's. The commits that record the release
-differ from its build inputs only in `README.md`, `runs/`, the documents and the tools README.
+Both levels are **signed off**, and **release 1.3 is cut**: it is commit d8c3863, whose build inputs are those of
+commit e433114. Release 1.3 is release 1.2 with ECO 2 at both levels, a timing ECO that repairs what the router's
+coupling-aware timer found missing on the released layouts: setup at SS by up to 93.3 ps at the slice and 30.6 ps at
+the top, and hold by up to 11.9 ps. ECO 2 was made on the routed databases, the slice's from release 1.1 and the
+top's from ECO 1, with 13 and 23 delay cells added, 141 and 7 cells resized, and no cell moved or removed (run record
+ECO 2, `runs/eco2.rst`). Both final layouts meet setup and hold under coupling in both modes, and `make signoff`
+checks that on every build. On a clean build, `make signoff` and then `signoff run --release` gave SIGNOFF PASS at
+`hn_slice_eco2` and `erciyes_hn_eco2`, with the lock of the specification's limits, the RTL and the testbenches
+passing, and every check of the project's own passed on the same build (run record Release 1.3,
+`runs/release13.rst`). The commits after e433114 change only `README.md`, `runs/`, the documents and the arguments of
+one `make signoff` step, none of which changes a built file.
 
-Release 1.1 is commit b54643e (`runs/release11.rst`) and release 1.0 is commit 8ebf3bd (`runs/release.rst`); both
-still build, and `make` rebuilds release 1.1's layouts unchanged as the start of ECO 1. The RTL was frozen at commit
-70aeb7f. `signoff/pending` holds one row of the project's own: release 1.1's slice power at the storm is 31.727 mW
-against release 1.0's 31.697 mW, a miss of release 1.1's target (below). What remains weak is listed in the
-integration notes, section Known limits.
+Release 1.2 is commit 8ed7f02 (`runs/release12.rst`): release 1.1 with ECO 1 at the top, a `PARITY_COUNT` register at
+0x0040 and version 2 in `ID`, made on release 1.1's routed top (`runs/eco1.rst`). Its RTL, testbench and memory model
+changes are patches in `eco/` that the build applies to copies under `build/`, so `rtl/` and `tb/` stay release
+1.1's. Release 1.1 is commit b54643e (`runs/release11.rst`) and release 1.0 is commit 8ebf3bd (`runs/release.rst`);
+all still build, and `make` rebuilds release 1.1's slice and release 1.2's top unchanged as the starts of ECO 2. The
+RTL was frozen at commit 70aeb7f. `signoff/pending` holds one row of the project's own: release 1.1's slice power at
+the storm, 31.727 mW (31.729 mW after ECO 2) against release 1.0's 31.697 mW, a miss of release 1.1's target (below).
+What remains weak is listed in the integration notes, section Known limits.
+
+### ECO 2 (release 1.3) against release 1.2
+
+With coupling, figures are the router's coupling-aware timer on each final layout (`make xtalk-eco2`); without
+coupling, they are sign-off's (whole sign-off of the release 1.3 build).
+
+| figure | release 1.2 | target | release 1.3 |
+|---|---|---|---|
+| setup at SS with coupling, `func` (`shift`) | slice -93.3 ps on 614 ends, top -30.6 ps on 6 | at least 0 ps | slice +6.0 ps (+6,308 ps), top +13.3 ps (+924 ps) |
+| hold at FF with coupling, both modes | slice -7.0 ps on 9 ends, top -11.5 ps on 18 | at least 0 ps | slice +2.3 ps, top +2.3 ps |
+| hold at SS with coupling, both modes | slice -11.9 ps on 2 ends, top -7.2 ps on 1 | at least 0 ps | slice +19.2 ps, top +7.2 ps |
+| cells added | - | at most 600 a level | slice 13, top 23 (delay cells) |
+| cells resized | - | listed by kind | slice 141 (112 to a faster threshold), top 7 (to a faster threshold) |
+| start cells moved or removed; ports, pins, pin order, outline, logic, clock tree | - | none, unchanged | none, unchanged (`frozen`) |
+| setup at SS, sign-off | slice +74.6 ps, top +146.7 ps | slice at least +40 ps, top +100 ps | slice +75.8 ps, top +146.4 ps |
+| hold at FF, sign-off | slice +8.6 ps, top +7.5 ps | at least +5 ps | slice +10.8 ps, top +10.0 ps |
+| power at peak, storm | slice 31.727 mW, block 154.469 mW | slice at most 32.05 mW, block 156.0 mW | slice 31.729 mW, block 154.475 mW |
+| longest `clk` scan chain | 1,713 | 1,713, scan shift through all 20 chains | 1,713; scan shift passes |
+| ECO stage wall time | - | recorded | slice 48 s, top 47 s at 8 threads (three rounds each; 79 s and 68 s in the release build, beside another build) |
 
 ### ECO 1 (release 1.2) against release 1.1
 
@@ -59,39 +82,42 @@ Counter saturation, which no simulation reaches, is proved by k-induction on the
 
 ## Targets and measured results
 
-Figures come from the clean build of release 1.2: its release runs and the own checks of its `make signoff` (run
-record Release 1.2). The slice is release 1.1's, and the top is release 1.1's after ECO 1. In the run column, "whole
-sign-off" is the level's release run, which runs every check.
+Figures come from the clean build of release 1.3: its release runs and the own checks of its `make signoff` (run
+record Release 1.3). Both levels are after ECO 2: the slice is release 1.1's with ECO 2, and the top is release
+1.1's with ECO 1 and ECO 2. In the run column, "whole sign-off" is the level's release run, which runs every check.
 
 | target (specification) | limit | slice | top | run |
 |---|---|---|---|---|
-| core clock `clk` | 800 MHz (1.25 ns), setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | +74.6 ps | +146.7 ps | whole sign-off, slack |
-| hold | no negative slack at SS and FF, 8 ps uncertainty | +24.7 ps SS, +8.6 ps FF | +29.8 ps SS, +7.5 ps FF | whole sign-off, slack |
+| core clock `clk` | 800 MHz (1.25 ns), setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | +75.8 ps | +146.4 ps | whole sign-off, slack |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +45.1 ps SS, +10.8 ps FF | +29.9 ps SS, +10.0 ps FF | whole sign-off, slack |
 | register port `reg_clk`, asynchronous | 50 MHz, crossings by synchronizer | - | met; 9 crossings pass | whole sign-off, slack and crossings |
 | scan shift | 100 MHz in mode `shift` | +6.53 ns setup | +0.94 ns setup | whole sign-off, slack |
 | port budgets | mesh 500 ps, die-to-die 625 ps, register port 10 ns outside | slice budget met, port skew 8.4 ps | port skew 14.8 ps, `clk` insertion 337 ps at SS | whole sign-off, slack and clocks |
-| flat timing across the levels | setup and hold met at SS and FF, both modes | - | met: setup +74.6 ps SS, hold +29.8 ps SS and +7.5 ps FF in `func`; shift met | `make flat-timing` |
-| modes, full scan, clock gating | `func` and `shift`; 20 chains; gated registers | 4 chains, 68 clock gates | 20 chains (16 through the slices and the top), longest 1,713 flops (chain 12, with ECO 1's 35); 181 clock gates | `make netlist-checks` (scan shift through all 20 chains) |
-| SLVT share | at most 25% of cells | 0.3% of 27,883 | 0.3% of 138,012 (block with four slices) | `make targets` |
+| flat timing across the levels | setup and hold met at SS and FF, both modes | - | met: setup +83.0 ps SS, hold +29.9 ps SS and +10.0 ps FF in `func`; shift met | `make flat-timing` on the ECO 2 layouts |
+| modes, full scan, clock gating | `func` and `shift`; 20 chains; gated registers | 4 chains, 68 clock gates | 20 chains (16 through the slices and the top), longest 1,713 flops (chain 12, with ECO 1's 35); 181 clock gates | `make netlist-checks` on the ECO 2 netlists (scan shift through all 20 chains) |
+| SLVT share | at most 25% of cells | 0.4% of 27,896 | 0.4% of 138,373 (block with four slices) | `make targets` |
 | utilization | 53% of the slice's rows | 52.6% at the floorplan (55.2% placed, 57.9% routed) | - | `make targets`, run record Outline at 53% |
 | outline | goals: slice 11,450 to 11,950 um2, top 60,300 to 63,400 um2 | 107.568 x 108.000 um, 11,617 um2 | 271.296 x 226.800 um, 61,530 um2 (1.20 to 1) | whole sign-off, goals |
 | channel between slices | at most 12 um | - | 10.8 um | `make targets` |
 | static drop, each level | slice 0.6%, top 1.8% at peak | 0.36% VDD, 0.36% VSS | 1.03% VDD, 1.00% VSS (both storms) | whole sign-off, ir; grid plan |
-| static drop, levels added | 2.4% at peak, 3% at 1.25 x peak | - | worst 1.03% at peak, 1.29% at 1.25 x peak (top cells); at slice pins 0.94% and 1.17% (`u_slice0`, VDD) | `make ir-budget`, both storms |
+| static drop, levels added | 2.4% at peak, 3% at 1.25 x peak | - | worst 1.03% at peak, 1.29% at 1.25 x peak (top cells); at slice pins 0.94% and 1.17% (`u_slice0`, VDD) | `make signoff`'s drop budget steps, both storms |
 | request to forward latency | at most 7 cycles | 5 cycles | - | slice bench, `latency` |
 | rates | one request and one forward a cycle a slice; one request a cycle on each request port | 1,000 and 1,000 per 1,000 cycles | `mreq` and `dreq` 1,000 per 1,000 cycles | benches, `storm` |
 | power at peak | - (grid plan estimate 221 mW) | 31.7 mW | 154.5 mW, each slice at its own 31.7 mW | whole sign-off, power |
-| cells | about 25,000 a slice and 17,000 at the top, 117,000 placed | 24,545 synthesized, 27,883 placed | 21,871 synthesized, 26,766 placed; 138,298 placed in all | whole sign-off, size and placement |
+| cells | about 25,000 a slice and 17,000 at the top, 117,000 placed | 24,545 synthesized, 27,896 placed | 21,871 synthesized, 26,789 placed; 138,373 placed in all | whole sign-off, size and placement |
 | macros | 24 SRAMs | 4 owner banks, 1 chain table | 4 die-to-die buffers; 24 in all | whole sign-off, macros |
-| memory test | all 24 macros through the TAP on the final netlist | - | 28 of 28 runs, 2,567 `clk` cycles | `make netlist-checks` on the ECO's final netlist |
+| memory test | all 24 macros through the TAP on the final netlist | - | 28 of 28 runs, 2,567 `clk` cycles | `make netlist-checks` on the ECO 2 final netlists |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass | whole sign-off, drc and lvs |
 
 ## Building
 
 ```
-make              # both levels from synthesis to routed GDS, the slice's views between them, then ECO 1 on the top
-make signoff      # whole sign-off of the slice and of the top after ECO 1, the one-slice storm, then the own checks
-make handoff      # hand-off views of the slice and of the top after ECO 1 in build/handoff, with a manifest
+make              # both levels from synthesis to routed GDS, the slice's views between them, ECO 1 on the top,
+                  # then ECO 2 on the slice and on the top
+make signoff      # whole sign-off of both levels after ECO 2, the one-slice storm, then the own checks, with the
+                  # coupling-aware estimate of both final layouts
+make handoff      # hand-off views of both levels after ECO 2 in build/handoff, with a manifest
+make xtalk-eco2   # the coupling-aware estimate of both ECO 2 layouts in func and shift (and xtalk-rejects)
 make eco1-proof   # the counter saturation proof on the patched register block (and eco1-proof-rejects)
 make cell-kinds   # the final layouts' cells by kind, and where the hold buffers sit
 make model        # protocol and pipeline models (outside CI)
@@ -102,7 +128,8 @@ make test         # the checks that CI runs
 inputs changes. The tools that each step needs, their versions and the make include that calls them are described in
 `tools/README.rst`. The project also needs the installed `signoff` command, which is its sign-off.
 
-`make handoff` writes, for `erciyes_hn` (the block that the die integrates, from ECO 1's layout) and for `hn_slice`: the GDS, the LEF
+`make handoff` writes, for `erciyes_hn` (the block that the die integrates) and for `hn_slice`, both from their ECO 2
+layouts: the GDS, the LEF
 abstract, Liberty at the slow, fast and typical corners (each written in a session of its own), the final netlist,
 SPEF at each corner, the SDC of the `func` and `shift` modes, and `MANIFEST.txt` with corners, conditions, checksums
 and the commit. None of them is committed.
@@ -111,7 +138,8 @@ and the commit. None of them is committed.
 
 `make test` is the test command, and `.ci/run` installs what it uses and calls it. It runs the slice and top
 testbenches through sign-off's lock, design, bench, mutants and coverage checks, applies ECO 1's patches and runs the
-patched bench through the ECO's lock, design and bench checks, places the slice, proves the placed
+patched bench through the ECO's lock, design and bench checks, checks the lock of both ECO 2 configurations (whose
+bench is ECO 1's), places the slice, proves the placed
 netlist equal to the RTL, runs the early sign-off on both levels, and holds the slice's floorplan and placement to
 the floorplan and scan targets. The checks run side by side (`runs/ci_time.rst`), and the run ends with one line
 giving the number of checks passed and failed.
