@@ -123,3 +123,31 @@ beside a ``make signoff`` of eight threads, it passed 9 of 9 checks in 1,665 s::
    ci-early-hn_slice                pass    145s
    checks ended after 1659 s
    ci: 9 passed, 0 failed
+
+Release 1.3
+-----------
+
+CI gained one check, ``ci-lock-eco2``: the lock of both ECO 2 configurations. ECO 2's bench is ECO 1's, so no bench
+run was added. On a clean clone of d8c3863, with ``CI=true``, an empty ``HOME`` and nothing else running on the
+machine's 15 cores, ``.ci/run`` passed 10 of 10 checks in 1,576 s (1,590 s with the package install)::
+
+   ci-function-hn_slice             pass    464s
+   ci-function-erciyes_hn           pass   1250s
+   ci-lock-eco2                     pass      4s
+   ci-place-hn_slice                pass     45s
+   ci-function-erciyes_hn_eco1      pass    855s
+   ci-floorplan-hn_slice            pass      5s
+   ci-floorplan-rejects             pass      3s
+   ci-equivalence-hn_slice          pass     40s
+   ci-early-erciyes_hn              pass    168s
+   ci-early-hn_slice                pass    207s
+   checks ended after 1576 s
+   ci: 10 passed, 0 failed
+
+That is 26 minutes against the aim of 20, which the run misses by about 6 minutes on an idle machine as well. The
+one-minute load, sampled every 10 s, had a median of 7.3 and a maximum of 11.8, so about half of the cores stood
+idle. The top's function check takes 1,250 s on its own lane, and the other nine checks, which ``make -j 2`` runs
+one after another on the second lane, add up to 1,791 s; the second lane therefore sets the time, and the ECO 1
+function check (855 s) is most of it. Running three lanes, or starting the ECO 1 function check beside the top's at
+the run's start, would bring the run to about the top's function check, some 21 minutes; neither has been tried,
+and the CI runner is as it was in release 1.2.
