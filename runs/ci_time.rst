@@ -146,8 +146,8 @@ machine's 15 cores, ``.ci/run`` passed 10 of 10 checks in 1,576 s (1,590 s with 
 
 That is 26 minutes against the aim of 20, which the run misses by about 6 minutes on an idle machine as well. The
 one-minute load, sampled every 10 s, had a median of 7.3 and a maximum of 11.8, so about half of the cores stood
-idle. The top's function check takes 1,250 s on its own lane, and the other nine checks, which ``make -j 2`` runs
-one after another on the second lane, add up to 1,791 s; the second lane therefore sets the time, and the ECO 1
-function check (855 s) is most of it. Running three lanes, or starting the ECO 1 function check beside the top's at
-the run's start, would bring the run to about the top's function check, some 21 minutes; neither has been tried,
-and the CI runner is as it was in release 1.2.
+idle. The top's function check takes 1,250 s, and the other nine checks add up to 1,791 s, the ECO 1 function check
+(855 s) most of it. With ``make -j 2`` the two lanes share 3,041 s of checks, so the run cannot end much before half
+of that (1,520 s), and it ended at 1,576 s. Three lanes, with the ECO 1 function check started beside the top's at
+the run's start, would leave the top's function check to set the time, some 21 minutes; that has not been tried, and
+the CI runner is as it was in release 1.2.
