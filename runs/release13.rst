@@ -96,6 +96,11 @@ first run:
 - the coupling-aware estimate of both final layouts in ``func`` and ``shift`` (``xtalk-eco2: both levels meet setup
   and hold under coupling in func and shift``), with the figures in the table below.
 
+After the release runs, ``make handoff`` on the same build (at d8c3863) wrote the views of both levels into
+``build/handoff`` with their manifest, from the ECO 2 layouts: the GDS files that it lists have the checksums of
+``build/hn_slice_eco2/final/hn_slice.gds`` (a76811bfe0e5fcc7) and ``build/erciyes_hn_eco2/final/erciyes_hn.gds``
+(a045aa8ea577f99e).
+
 Flat timing with coupling across the levels was not run. The router's coupling-aware timer works on one routed
 database, and the top's database holds each slice as its abstract, without the slice's wires.
 
