@@ -10,6 +10,8 @@ FLAT_TOP_OUT ?= build/signoff/erciyes_hn
 FLAT_SLICE_OUT ?= build/signoff/hn_slice
 FLAT_TOP_REPORT ?= $(FLAT_TOP_OUT)/report.json
 FLAT_DIR ?= build/flat
+# the top's constraints of each mode, PREFIX_MODE.sdc
+FLAT_SDC_PREFIX ?= constraints/erciyes_hn
 FLAT_STA := sta -no_splash -threads $(FLAT_THREADS) -exit
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
@@ -27,7 +29,7 @@ $(FLAT_DIR)/liberty/%.lib: $(FLAT_KIT)/lib/NLDM/%.lib
 
 # one session a mode and corner; the stamp follows the content of every input, and is only taken for these goals
 # because it reads some 250 MB
-flat_inputs = scripts/flat_timing.tcl constraints/erciyes_hn_$(1).sdc \
+flat_inputs = scripts/flat_timing.tcl $(FLAT_SDC_PREFIX)_$(1).sdc \
   $(FLAT_TOP_OUT)/layout/final.v $(FLAT_TOP_OUT)/parasitics/$(2).spef \
   $(FLAT_SLICE_OUT)/layout/final.v $(FLAT_SLICE_OUT)/parasitics/$(2).spef
 ifneq ($(filter flat-timing $(addprefix flat-,$(FLAT_SESSIONS)),$(MAKECMDGOALS)),)
@@ -39,7 +41,7 @@ define flat_session
 $(FLAT_DIR)/$(1)_$(2).log: $(FLAT_DIR)/stamps/$(1)_$(2).sum $(FLAT_SEQ_LIBS)
 	@for file in $(call flat_inputs,$(1),$(2)); do test -s $$$$file || { echo "flat $(1) $(2): no $$$$file"; exit 1; }; done
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) FLAT_KIT_LIB_DIR=$(FLAT_KIT)/lib/NLDM \
-	  FLAT_SEQ_LIB_DIR=$(FLAT_DIR)/liberty FLAT_SDC=constraints/erciyes_hn_$(1).sdc \
+	  FLAT_SEQ_LIB_DIR=$(FLAT_DIR)/liberty FLAT_SDC=$(FLAT_SDC_PREFIX)_$(1).sdc \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/$(2).spef \
 	  FLAT_SLICE_NETLIST=$(FLAT_SLICE_OUT)/layout/final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_OUT)/parasitics/$(2).spef \
 	  $(FLAT_STA) scripts/flat_timing.tcl > $$@.tmp 2>&1 || { grep '^flat: ' $$@.tmp; exit 1; }
@@ -60,17 +62,20 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).log) scri
 # targets
 TARGETS_SLICE_BENCH ?= $(FLAT_SLICE_OUT)/bench
 TARGETS_TOP_BENCH ?= $(FLAT_TOP_OUT)/bench
+# the slice's build folder, whose floorplan and placement give its utilization, and its abstract
+TARGETS_SLICE_BUILD ?= build/hn_slice
+TARGETS_SLICE_LEF ?= build/hn_slice/views/hn_slice.lef
 TARGETS_LEFS := $(FLAT_KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLAT_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(FLAT_KIT)/lef/$(macro).lef) \
-  build/hn_slice/views/hn_slice.lef
+  $(TARGETS_SLICE_LEF)
 
 .PHONY: targets
 targets: scripts/targets.py
 	@mkdir -p $(FLAT_DIR)
 	$(PYTHON) scripts/targets.py --netlist $(FLAT_SLICE_OUT)/layout/final.v --netlist $(FLAT_TOP_OUT)/layout/final.v \
-	  $(addprefix --lef ,$(TARGETS_LEFS)) --slice-floorplan-def build/hn_slice/floorplan/hn_slice.def \
-	  --slice-place-def build/hn_slice/place/hn_slice.def --slice-def $(FLAT_SLICE_OUT)/layout/final.def \
+	  $(addprefix --lef ,$(TARGETS_LEFS)) --slice-floorplan-def $(TARGETS_SLICE_BUILD)/floorplan/hn_slice.def \
+	  --slice-place-def $(TARGETS_SLICE_BUILD)/place/hn_slice.def --slice-def $(FLAT_SLICE_OUT)/layout/final.def \
 	  --top-def $(FLAT_TOP_OUT)/layout/final.def --slice-bench $(TARGETS_SLICE_BENCH) --top-bench $(TARGETS_TOP_BENCH) \
 	  | tee $(FLAT_DIR)/targets.txt; exit $${PIPESTATUS[0]}
 

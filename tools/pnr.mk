@@ -5,7 +5,7 @@ PNR_THREADS ?= 4
 PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(PNR_THREADS) -no_splash -exit
 PICTURE_RESOLUTION ?= 0.1
-FLOW_LIB := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/reports.tcl flow/lib/scan.tcl tools/pnr_repair.tcl
+FLOW_LIB := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/reports.tcl flow/lib/scan.tcl flow/lib/pins.tcl tools/pnr_repair.tcl
 
 # stage of the slice that its views are written from: the routed and extracted final stage, or an earlier one
 # (place, cts) for a quick start of the top

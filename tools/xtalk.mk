@@ -64,3 +64,17 @@ xtalk-eco2:
 	  done; \
 	done; [ -z "$$failed" ] || { echo "xtalk-eco2: misses or failures in$$failed"; exit 1; }; \
 	echo "xtalk-eco2: both levels meet setup and hold under coupling in func and shift"
+
+# the 850 MHz grade's targets under coupling: both levels' final layouts in both modes, each a miss failing the run
+XTALK_850 := hn_slice:build/hn_slice_850/final/hn_slice.odb:flow/hn_slice_850/setup.tcl \
+  erciyes_hn:build/erciyes_hn_850/final/erciyes_hn.odb:flow/erciyes_hn_850/setup.tcl
+.PHONY: xtalk-850
+xtalk-850:
+	@failed=""; for entry in $(XTALK_850); do \
+	  IFS=: read level database setup <<< "$$entry"; \
+	  for mode in func shift; do \
+	    $(MAKE) --no-print-directory xtalk XTALK_DESIGN=$$level XTALK_DB=$$database XTALK_SETUP=$$setup \
+	      XTALK_MODE=$$mode XTALK_REQUIRE_MET=1 XTALK_OUT=build/xtalk/850/$$level-$$mode || failed="$$failed $$level-$$mode"; \
+	  done; \
+	done; [ -z "$$failed" ] || { echo "xtalk-850: misses or failures in$$failed"; exit 1; }; \
+	echo "xtalk-850: both levels meet setup and hold under coupling in func and shift"

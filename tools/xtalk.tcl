@@ -46,6 +46,10 @@ file mkdir $out
 load_setup $design
 set ::build_dir [file dirname [file dirname $database]]
 set sdc constraints/${design}_$xtalk_mode.sdc
+# a setup that names each mode's constraints (mode_sdc, such as a grade's) is followed
+if {[info exists ::mode_sdc($xtalk_mode)]} {
+  set sdc $::mode_sdc($xtalk_mode)
+}
 if {![file isfile $sdc]} {
   fail "no constraints $sdc"
 }
