@@ -14,14 +14,28 @@ $(shell mkdir -p $(dir $(1)); \
   [ "$$(cat $(1) 2>/dev/null)" = "$$sum" ] || echo "$$sum" > $(1))
 endef
 
--include tools/*.mk
+-include $(filter-out tools/grade.mk,$(wildcard tools/*.mk))
 -include model/model.mk
 -include flow/flow.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include tools/grade.mk
+-include flow/grade850.mk
+
+# GRADE: empty for release 1.3 at 800 MHz, 850 for the 850 MHz grade (specification, 850 MHz grade); all, signoff
+# and handoff build, sign off and hand off the grade that it names
+GRADE ?=
+ifeq ($(filter-out 850,$(GRADE)),)
+else
+$(error GRADE is empty (release 1.3, 800 MHz) or 850, not '$(GRADE)')
+endif
 
 .PHONY: all test model signoff handoff
+ifeq ($(GRADE),850)
+all: grade-850
+else
 all: final-hn_slice views-hn_slice final-erciyes_hn gds-erciyes_hn eco1-final eco2
+endif
 
 # Whole sign-off of both levels after ECO 2, one at a time, then the project's own checks of what sign-off doesn't
 # judge, on the ECO 2 netlists and layouts. Every step runs whatever an earlier one gave, and the list of failed
@@ -42,9 +56,34 @@ SIGNOFF_STEPS := "signoff run signoff/hn_slice_eco2.toml -j $(SIGNOFF_WHOLE_JOBS
   "$(MAKE) --no-print-directory check-floorplan-erciyes_hn_eco2" \
   "$(MAKE) --no-print-directory check-eco2-slice-pins" \
   "$(MAKE) --no-print-directory xtalk-eco2"
+# The 850 MHz grade's sign-off: both levels' whole runs, the one-slice storm, and the project's own checks on the
+# grade's netlists and layouts, with the coupling estimate and the abstract compare against release 1.3's views.
+G850_NETLIST_CHECKS := SLICE_NETLIST=build/hn_slice_850/final/hn_slice.v \
+  TOP_NETLIST=build/erciyes_hn_850/final/erciyes_hn.v TOP_DESIGN=designs/erciyes_hn_850.json CHECKS_DIR=build/checks-850
+G850_FLAT := FLAT_TOP_OUT=build/signoff/erciyes_hn_850 FLAT_SLICE_OUT=build/signoff/hn_slice_850 FLAT_DIR=build/flat-850 \
+  FLAT_SDC_PREFIX=constraints/erciyes_hn_850 TARGETS_SLICE_BUILD=build/hn_slice_850 \
+  TARGETS_SLICE_LEF=build/hn_slice_850/views/hn_slice.lef
+SIGNOFF_STEPS_850 := "signoff run signoff/hn_slice_850.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "signoff run signoff/erciyes_hn_850.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "signoff run signoff/erciyes_hn_850.toml --only power,ir -D workload=test=onestorm -j $(SIGNOFF_WHOLE_JOBS) \
+  --out build/signoff/erciyes_hn_850-onestorm" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_850-onestorm --slice build/signoff/hn_slice_850" \
+  "$(MAKE) --no-print-directory netlist-checks $(G850_NETLIST_CHECKS)" \
+  "$(MAKE) --no-print-directory flat-timing $(G850_FLAT)" "$(MAKE) --no-print-directory targets $(G850_FLAT)" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_850 --slice build/signoff/hn_slice_850" \
+  "$(MAKE) --no-print-directory check-floorplan-hn_slice_850" \
+  "$(MAKE) --no-print-directory check-floorplan-erciyes_hn_850" \
+  "$(MAKE) --no-print-directory check-grade-850-abstracts" \
+  "$(MAKE) --no-print-directory xtalk-850"
+ifeq ($(GRADE),850)
+SIGNOFF_RUN_STEPS := $(SIGNOFF_STEPS_850)
+else
+SIGNOFF_RUN_STEPS := $(SIGNOFF_STEPS)
+endif
+
 signoff: all
 	@failed=""; start=$$(date +%s); \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_RUN_STEPS); do \
 	  echo "== $$step"; \
 	  $$step || failed="$$failed; $$step"; \
 	done; \
@@ -54,6 +93,27 @@ signoff: all
 
 # views for chip integration, from the ECO 2 layouts: GDS, LEF abstract, Liberty at each corner, the final netlist,
 # SPEF and the SDC of each mode, with a manifest of their corners and the commit; none of them is committed
+ifeq ($(GRADE),850)
+# the 850 MHz grade's views, from its own layouts, into a folder of their own; the SDC of each mode keeps the
+# hand-off's name
+HANDOFF := build/handoff-850
+handoff: all views-hn_slice_850 views-erciyes_hn_850 parasitics-hn_slice_850 parasitics-erciyes_hn_850
+	rm -rf $(HANDOFF)
+	for entry in hn_slice:build/hn_slice_850:hn_slice_850_func:hn_slice_shift \
+	  erciyes_hn:build/erciyes_hn_850:erciyes_hn_850_func:erciyes_hn_850_shift; do \
+	  IFS=: read level from func shift <<< "$$entry"; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$from/final/$$level.gds $$from/final/$$level.v $$from/views/$$level.lef $(HANDOFF)/$$level/ || exit 1; \
+	  cp constraints/$$func.sdc $(HANDOFF)/$$level/$${level}_func.sdc || exit 1; \
+	  cp constraints/$$shift.sdc $(HANDOFF)/$$level/$${level}_shift.sdc || exit 1; \
+	  for corner in slow fast typical; do \
+	    cp $$from/views/$${level}_$$corner.lib $(HANDOFF)/$$level/ || exit 1; \
+	    cp $$from/parasitics/$$level.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	done
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --grade "850 MHz (clk 1.176 ns)"
+	cat $(HANDOFF)/MANIFEST.txt
+else
 HANDOFF := build/handoff
 handoff: handoff-check-stage all views-hn_slice_eco2 views-erciyes_hn_eco2 parasitics-hn_slice_eco2 \
   parasitics-erciyes_hn_eco2
@@ -70,6 +130,7 @@ handoff: handoff-check-stage all views-hn_slice_eco2 views-erciyes_hn_eco2 paras
 	done
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF)
 	cat $(HANDOFF)/MANIFEST.txt
+endif
 
 # the manifest's own check: a fast view with the slow corner's conditions must stop it
 .PHONY: check-handoff-manifest-rejects
@@ -83,19 +144,23 @@ check-handoff-manifest-rejects:
 # checks that CI runs on every landing, each a target of its own
 # coverage joins from the RTL freeze on
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
-CI_CHECKS := ci-function-erciyes_hn ci-function-hn_slice ci-function-erciyes_hn_eco1 ci-lock-eco2 ci-place-hn_slice \
-  ci-equivalence-hn_slice ci-early-hn_slice ci-early-erciyes_hn ci-floorplan-hn_slice ci-floorplan-rejects
+CI_CHECKS := ci-function-erciyes_hn ci-function-erciyes_hn_eco1 ci-function-hn_slice ci-lock-eco2 ci-lock-850 \
+  ci-place-hn_slice ci-equivalence-hn_slice ci-early-hn_slice ci-early-erciyes_hn ci-floorplan-hn_slice \
+  ci-floorplan-rejects ci-early-erciyes_hn_850 ci-early-hn_slice_850
 
-# two checks at a time on 15 cores: the top's function check, the longest, takes 11 from the start, and the others
-# take 4 each, one after another beside it
-CI_JOBS := 2
-CI_TOP_CORES := 11
+# three checks at a time on 15 cores, in the order above: the top's function check, the longest, takes 7 from the
+# start, the ECO 1 function check 4 beside it, and the others 4 each, one after another in the third lane and in
+# the second once the ECO 1 check ends
+CI_JOBS := 3
+CI_TOP_CORES := 7
 CI_CORES := 4
 
 test: export SYNTH_THREADS := $(CI_CORES)
 test: export PNR_THREADS := $(CI_CORES)
 test:
 	@rm -rf build/ci/results
+	@# ECO 1's patched sources once, ahead of the lanes that read them
+	@$(MAKE) --no-print-directory eco1-sources > /dev/null
 	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix run-,$(CI_CHECKS)); \
 	  echo "checks ended after $$(( $$(date +%s) - start )) s"
 	@scripts/run_checks.sh --summary $(CI_CHECKS)
@@ -105,8 +170,9 @@ test:
 $(addprefix run-,$(CI_CHECKS)): run-%:
 	@scripts/run_checks.sh --one $*
 
-$(addprefix run-,ci-equivalence-hn_slice ci-early-hn_slice ci-floorplan-hn_slice ci-floorplan-rejects): \
-  | run-ci-place-hn_slice
+# the 850 slice takes its pins from the release's slice floorplan, which the placed slice's check builds
+$(addprefix run-,ci-equivalence-hn_slice ci-early-hn_slice ci-floorplan-hn_slice ci-floorplan-rejects \
+  ci-early-hn_slice_850): | run-ci-place-hn_slice
 
 .PHONY: $(CI_CHECKS)
 ci-function-hn_slice:
@@ -125,6 +191,20 @@ ci-function-erciyes_hn_eco1: eco1-sources
 ci-lock-eco2:
 	signoff run signoff/hn_slice_eco2.toml --only lock -j 1 --out build/ci/lock-hn_slice_eco2
 	signoff run signoff/erciyes_hn_eco2.toml --only lock -j 1 --out build/ci/lock-erciyes_hn_eco2
+
+# 850 MHz grade: the lock of both levels' configurations, and the early checks of the placed 850 slice and the
+# synthesized 850 top
+ci-lock-850:
+	signoff run signoff/hn_slice_850.toml --only lock -j 1 --out build/ci/lock-hn_slice_850
+	signoff run signoff/erciyes_hn_850.toml --only lock -j 1 --out build/ci/lock-erciyes_hn_850
+
+ci-early-hn_slice_850: place-hn_slice_850
+	signoff run signoff/hn_slice_850.toml --early build/hn_slice_850/place/hn_slice.def -j $(CI_CORES) \
+	  --out build/ci/early-hn_slice_850
+
+ci-early-erciyes_hn_850: synth-erciyes_hn_850
+	signoff run signoff/erciyes_hn_850.toml --early build/erciyes_hn_850/synth/erciyes_hn.v -j $(CI_CORES) \
+	  --out build/ci/early-erciyes_hn_850
 
 ci-place-hn_slice: place-hn_slice
 

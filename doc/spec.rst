@@ -657,6 +657,148 @@ The targets of ECO 2 are those of release 1.2 but for the following.
 Every other limit of release 1.2 holds: the drop of each level and their sum, SLVT share, the mutant bars, flat
 timing in both modes, and the memory test through the TAP.
 
+850 MHz grade
+-------------
+
+The 850 MHz grade is a faster speed grade of the same block: ``clk`` at 1.176 ns in ``func``, the function of
+release 1.3 (the RTL with ECO 1's patch), and release 1.3's outlines, pins and pin order at both levels, so that the
+die takes either grade with the same abstracts. Every other limit stays. The grade is a new layout of both levels
+from synthesis at the grade's clock, not an ECO, in build folders of its own (``hn_slice_850``, ``erciyes_hn_850``);
+release 1.3 and everything that builds it stay as they are. It changes no RTL: a target that cannot be met without
+one is recorded as a finding for a later release.
+
+Budgets at 1.176 ns
+~~~~~~~~~~~~~~~~~~~
+
+A path between two ``clk`` flops gets 1,136 ps at SS after the 40 ps of setup uncertainty, 74 ps less than at
+800 MHz, with the same 5% on-chip derate and twice that on the memories' typical views.
+
+The slice's port budgets are split again from the top's use of them at release 1.3 (sign-off of both ECO 2
+layouts). On a request or acknowledge pin the top's flop, router and spine wire took at most 574 ps of its 750 ps
+(``req_data`` of ``u_slice1``, 176 ps of top slack against the slice's view); at 700 ps outside they keep 126 ps,
+and the slice keeps 476 ps inside, where its worst input path, ``req_valid`` into the C0 line register, used 383 ps
+(93 ps to spare at 476). Outputs leave flops on both sides of the split. ``fwd_ready`` leaves a merge flop, and the
+merge flop and the spine wire took 233 ps of the 400 ps given them; at 330 ps outside they keep 97 ps, and the slice's
+egress choice keeps 846 ps, 4 ps less than at release 1.3. In ``shift`` the slice keeps the tester's 2.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - release 1.3 slack at SS (ps)
+     - same cells at 1.176 ns (ps)
+     - how it fits
+   * - ``fwd_ready[0]`` through its port buffer and 12 cells into the enable of ``u_egr.g_slot[4].u_gate.u_icg``
+       (the slice's worst)
+     - +75.8 with 850 ps inside
+     - +71.8 with 846 ps inside
+     - the new split
+   * - owner table: ``u_own.state`` to the pending write data ``u_own.data`` (owner write update)
+     - +83.0
+     - +9.0
+     - synthesis at 1.176 ns and repair to the coupling-aware slack
+   * - collapse loop: ``s3_hit`` and ``last_idx`` to ``u_clp.reserved`` and ``u_clp.head``; ``u_clp`` to itself
+     - +92.3, +98.7, +110.6
+     - +18.3, +24.7, +36.6
+     - the same, with faster thresholds on the loop
+   * - chain table read to the refill copy (``u_fct`` read data to ``u_clp.next2``), with the memory's derate
+     - +113.6
+     - +39.6
+     - fits
+   * - owner bank read to way compare and victim choice (bank read data to ``s3_dst``, ``round_robin``)
+     - +176.0
+     - +102.0
+     - fits
+   * - the tracker's line compare (26 entries at ``TRK_DEPTH`` 26, the requirements' 32-entry tracker):
+       ``u_trk`` to its own gates, ``s3_hit`` to ``u_trk``
+     - +173.6, +193.7
+     - +99.6, +119.7
+     - fits
+   * - top: ``drsp_crd`` and ``dreq_peer_up`` into the die-to-die credit counters (625 ps outside)
+     - +146.4, +149.2
+     - +72.4, +75.2
+     - fits
+   * - top: router queue to a slice's ``req_data`` (against the slice's view)
+     - +176.0
+     - +102.0; the split does not move a path across the pin
+     - fits
+   * - top: merge to the die-to-die output's write data; merge to itself
+     - +203.6, +211.6
+     - +129.6, +137.6
+     - fits
+   * - top: memory test select into the die-to-die buffer's write data, with the memory's derate
+     - +211.0
+     - +137.0
+     - fits
+
+Release 1.3 met setup under coupling by 6.0 ps at the slice and 13.3 ps at the top, and its ECO 2 added cells for it.
+At 1.176 ns the same layouts would miss by about 68 ps and 61 ps, which an ECO on a layout built without coupling
+cannot recover within the grade's cell limits. The grade therefore times with coupling from placement on.
+
+Flow
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - synthesis
+     - the patched RTL (ECO 1's copies) at 1.176 ns with release 1.3's script: all three thresholds, RVT first
+   * - floorplan
+     - release 1.3's outline (107.568 x 108.000 um at the slice; the top's follows), macro places and grid. The
+       grade's netlist fills 52.9% of the slice's rows, within the 53% target
+   * - timing from placement on
+     - the router's coupling-aware timer, as the run record Coupling cures trial measured it on the slice: on in
+       placement, the tree, routing and the ECO stage, so that every repair aims at the slack under coupling; off
+       for the floorplan, the final stage and the views, which time as sign-off does. The router's cures of nets
+       that neighbours can throw are on at the slice; at the top they stay off, since without timing windows they
+       buffer every net into the slices (4,877 buffers at release 1.0's global route)
+   * - thresholds and sizes
+     - repair takes LVT and SLVT where slack needs them; the limit is 25% SLVT, and the power goals bound the rest.
+       Repair may also resize scan flops within their kind (SDFHx1 to SDFHx4), which release 1.3 barred: at the
+       grade's global route the worst path under coupling started at an SDFHx1 that drove five loads in 202 ps
+   * - margins
+     - setup repair to 10 ps over the SDC's uncertainty at the tree, as release 1.3. Hold repair aims at 0 ps over
+       the SDC's 8 ps and mends only the ends that miss it: under the coupling-aware timer hold slack already holds
+       what neighbours take from an early edge, and padding ends that met hold put 399 to 431 delay cells in, one of
+       them on the chain table's read enable, whose setup path then missed by up to 79 ps. Release 1.2 read hold at FF
+       15 ps lower with coupling than without, so coupled hold at 0 ps leaves sign-off's +5 ps goal. The ECO stage
+       keeps 2 ps
+   * - global route
+     - the chain table blocks M2 to M4 over 28 um of the slice's north edge, and the rowless channel above it carries
+       the east-west wires of the logic above the owner banks. There the grade's routes ended one track over M2's
+       capacity cut on one to eight gcell edges, with free tracks left on each, at cuts of 0.25, 0.20 and 0.15. The
+       grade keeps 0.20 on M2, lets global routing end over the cuts where every such edge has free tracks, and
+       requires the routed layout to leave no router violation
+   * - pins
+     - release 1.3's, read from its floorplans; the pin placer puts the grade's netlist elsewhere within the same
+       order, which changed 824 lines of the slice's abstract in the grade's first build
+   * - ECO stage
+     - the levels' own ECO stage on the routed database, with the timer on; a scripted round on the final layout if
+       the coupling estimate still finds a miss
+   * - order
+     - the slice to its views (one corner a session), then the top on them, then both levels' final checks
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Of the slice's 31.7 mW at its storm, 25.1 mW are its memories at their Liberty power and the specification's
+figures, which do not follow the clock. The cells' 6.6 mW follow it (6.25% more) and grow with the grade's extra
+cells and faster thresholds, so the slice is expected near 33 mW, under its 35.0 mW goal, and the block near
+160 mW, under 172 mW. Drop follows current: release 1.3's slice drop of 0.36% and top drop of 1.03% become about
+0.38% and 1.10%, within the shares of 0.6% and 1.8% and the sum of 2.4% at peak.
+
+Targets
+~~~~~~~
+
+The grade's targets are release 1.3's with ``clk`` at 1.176 ns, and for the grade's configurations (``hn_slice_850``
+and ``erciyes_hn_850``): setup at SS without coupling at least +25 ps at both levels, hold at FF at least +5 ps, power
+at the storm at most 35.0 mW at the slice and 172 mW for the block. Under coupling (the estimate of section Coupling
+analysis) setup at SS and hold at FF and SS are at least 0 ps in ``func`` and ``shift`` at both levels. Flat timing
+across the levels meets setup and hold at SS and FF in both modes, and the abstracts of both levels equal release
+1.3's.
+
 Verification
 ------------
 

@@ -99,6 +99,7 @@ def main():
     parser.add_argument("folder", help="hand-off folder, one subfolder a level")
     parser.add_argument("--repository", default=".", help="checkout that built the views")
     parser.add_argument("--output", help="manifest to write; default FOLDER/MANIFEST.txt")
+    parser.add_argument("--grade", default="800 MHz (clk 1.25 ns)", help="speed grade of the views")
     args = parser.parse_args()
 
     errors = []
@@ -140,6 +141,7 @@ def main():
     lines = [
         "Erciyes-HN hand-off views",
         f"commit {head_commit} ({state})",
+        f"grade {args.grade}",
         f"made {made} by make handoff",
         "the three SPEF files of a level come from one extraction, since the kit has one set of extraction rules",
         "",

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/reports.tcl
+source flow/lib/pins.tcl
 load_setup erciyes_hn
 
 read_kit_lefs
@@ -93,7 +94,12 @@ set south_region "bottom:[expr {$spine_x0 + 2.0}]-[expr {$spine_x1 - 2.0}]"
 set north_region "top:[expr {$spine_x0 + 2.0}]-[expr {$spine_x1 - 2.0}]"
 set_io_pin_constraint -region $south_region -pin_names $south_pins -group -order
 set_io_pin_constraint -region $north_region -pin_names [lsort -dictionary $north_pins]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# a grade of the same block takes its release's pins (pins_from_def), which the constraints above placed
+if {[info exists pins_from_def]} {
+  place_pins_from_def $pins_from_def
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -1,6 +1,7 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/reports.tcl
+source flow/lib/pins.tcl
 load_setup hn_slice
 
 read_kit_lefs
@@ -74,24 +75,33 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set trials {}
-for {set height_steps 46} {$height_steps <= 56} {incr height_steps} {
-  set height [expr {$height_steps * $macro_grid_y}]
-  for {set width_steps 220} {$width_steps <= 280} {incr width_steps} {
-    set width [expr {$width_steps * $macro_grid_x}]
-    if {abs($width - $height) > $macro_grid_y} continue
-    place_macros [outline_floorplan $width $height]
-    cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-    set fill [expr {$cell_area / [row_area]}]
-    if {abs($fill - $utilization) <= 0.005} {
-      lappend trials [list [expr {abs($width - $height)}] $width $height $fill]
+# A grade of the same block keeps its release's outline (fixed_outline, width and height in um) and reports the
+# share of the rows that its own netlist fills.
+if {[info exists fixed_outline]} {
+  lassign $fixed_outline die_width die_height
+  place_macros [outline_floorplan $die_width $die_height]
+  cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+  set outline_fill [expr {$cell_area / [row_area]}]
+} else {
+  set trials {}
+  for {set height_steps 46} {$height_steps <= 56} {incr height_steps} {
+    set height [expr {$height_steps * $macro_grid_y}]
+    for {set width_steps 220} {$width_steps <= 280} {incr width_steps} {
+      set width [expr {$width_steps * $macro_grid_x}]
+      if {abs($width - $height) > $macro_grid_y} continue
+      place_macros [outline_floorplan $width $height]
+      cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+      set fill [expr {$cell_area / [row_area]}]
+      if {abs($fill - $utilization) <= 0.005} {
+        lappend trials [list [expr {abs($width - $height)}] $width $height $fill]
+      }
     }
   }
+  if {![llength $trials]} {
+    error "no outline gives [expr {100 * $utilization}]% of the rows to $cell_area um2 of cells"
+  }
+  lassign [lindex [lsort -real -index 0 $trials] 0] skew die_width die_height outline_fill
 }
-if {![llength $trials]} {
-  error "no outline gives [expr {100 * $utilization}]% of the rows to $cell_area um2 of cells"
-}
-lassign [lindex [lsort -real -index 0 $trials] 0] skew die_width die_height outline_fill
 puts [format "outline: %.3f x %.3f um, cells %.1f um2, %.2f%% of the rows" $die_width $die_height $cell_area \
   [expr {100 * $outline_fill}]]
 set core_area [outline_floorplan $die_width $die_height]
@@ -119,7 +129,12 @@ foreach group $pin_groups {
   set_io_pin_constraint -region [format "right:%.3f-%.3f" $group_y $group_end] -pin_names $group -group -order
   set group_y $group_end
 }
-place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# a grade of the same block takes its release's pins (pins_from_def), which the constraints above placed
+if {[info exists pins_from_def]} {
+  place_pins_from_def $pins_from_def
+} else {
+  place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
 
 # taps every 25 um (the kit wants one within 30 um); halos keep rows off the macro pins
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

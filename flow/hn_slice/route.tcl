@@ -13,15 +13,10 @@ read_constraints $sdc
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-# global route
-# Over the chain table only M5 and M6 are open, and a first route with 0.15 on them overflowed there on M6, so
-# they keep their whole capacity. M2 holds the pins' access and the rails' vias and M3 the vias up from it, so
-# their capacity is cut furthest, but M2 no more than 0.25: the channel above the table has no rows, and at
-# 0.35 its west end still overflowed on M2.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5-M6 0.0
+# global route, with the capacity cuts of the setup file (route_adjustments)
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 file mkdir [stage_dir groute]
 set routed [global_route_report groute -congestion_report_file [stage_dir groute]/congestion.rpt]
 estimate_parasitics -global_routing

@@ -19,6 +19,11 @@ set tap_distance 25
 set min_layer M2
 set min_clock_layer M4
 set max_layer M6
+# Global route's capacity cuts. Over the chain table only M5 and M6 are open, and a first route with 0.15 on them
+# overflowed there on M6, so they keep their whole capacity. M2 holds the pins' access and the rails' vias and M3
+# the vias up from it, so their capacity is cut furthest, but M2 no more than 0.25: the channel above the table
+# has no rows, and at 0.35 its west end still overflowed on M2.
+set route_adjustments {M2 0.25 M3 0.20 M4 0.10 M5-M6 0.0}
 
 # placement
 set place_density 0.62

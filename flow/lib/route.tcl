@@ -22,8 +22,17 @@ proc global_route_report {stage args} {
   if {![dict exists $figures overflow_total]} {
     error "no congestion table in the global route's report"
   }
+  # A setup may let global routing end over its capacity cuts where every such edge still has free tracks
+  # (groute_overflow_on_free_tracks 1); detailed routing then has the last word. Any other overflow stops.
   if {[dict get $figures overflow_total] > 0} {
-    error "global route overflows on [dict get $figures overflow_total] gcell edges"
+    if {[info exists ::groute_overflow_on_free_tracks] && $::groute_overflow_on_free_tracks
+        && [regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks; all have free tracks} \
+          $log -> edges tracks]} {
+      puts "global route: $edges gcell edges over the capacity cuts by $tracks tracks, all with free tracks"
+      dict set figures overflow_cut_edges $edges
+    } else {
+      error "global route overflows on [dict get $figures overflow_total] gcell edges"
+    }
   }
   return $figures
 }
