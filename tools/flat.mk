@@ -94,7 +94,8 @@ targets-rejects: scripts/targets.py
 	@$(PYTHON) scripts/targets.py --netlist tests/cases/targets_bad/hn_slice.v $(addprefix --lef ,$(TARGETS_LEFS)) \
 	  --slice-floorplan-def tests/cases/targets_bad/hn_slice.def --slice-place-def tests/cases/targets_bad/hn_slice.def \
 	  --slice-def tests/cases/targets_bad/hn_slice.def --top-def tests/cases/targets_bad/erciyes_hn.def \
-	  --slice-bench tests/cases/targets_bad/bench --top-bench tests/cases/targets_bad > $(FLAT_DIR)/targets_rejects.txt; \
+	  --slice-bench tests/cases/targets_bad/bench --top-bench tests/cases/targets_bad --max-cells 1 1 \
+	  --max-hold-buffers 0 0 > $(FLAT_DIR)/targets_rejects.txt; \
 	status=$$?; cat $(FLAT_DIR)/targets_rejects.txt; \
-	if [ $$status -ne 1 ] || [ $$(grep -c '^FAIL' $(FLAT_DIR)/targets_rejects.txt) -ne 5 ] || grep -q '^PASS' $(FLAT_DIR)/targets_rejects.txt; then \
+	if [ $$status -ne 1 ] || [ $$(grep -c '^FAIL' $(FLAT_DIR)/targets_rejects.txt) -ne 9 ] || grep -q '^PASS' $(FLAT_DIR)/targets_rejects.txt; then \
 	  echo "targets.py passed a target of the bad case"; exit 1; fi
