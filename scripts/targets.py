@@ -15,6 +15,9 @@ MAX_SLVT_PCT = 25.0
 SLICE_UTILIZATION_PCT = 53.0
 SLICE_UTILIZATION_TOLERANCE_PCT = 1.0
 MAX_CHANNEL_UM = 12.0
+# placed standard cells with a function (taps, end caps, fill and macros aside) and hold buffers, each level's own
+MAX_CELLS = {"slice": 30000, "top": 30000}
+MAX_HOLD_BUFFERS = {"slice": 800, "top": 2000}
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 
 # testbench figures: name, level, bound, limit
@@ -203,6 +206,22 @@ def bench_figures(folder):
     return figures
 
 
+def check_cells(report, level, path, masters, max_cells, max_hold):
+    _, components = read_def(path)
+    cells = 0
+    hold = 0
+    for name, (master, _) in components.items():
+        if PHYSICAL.match(master):
+            continue
+        if master_of(masters, master)[2].startswith("BLOCK"):
+            continue
+        cells += 1
+        if name.startswith("hold"):
+            hold += 1
+    report.line(cells <= max_cells, f"placed_cells {level}", f"{cells} standard cells with a function, at most {max_cells}")
+    report.line(hold <= max_hold, f"hold_buffers {level}", f"{hold} hold buffers, at most {max_hold}")
+
+
 def check_bench(report, level, folder):
     figures = bench_figures(folder)
     for name, target_level, bound, limit in BENCH_TARGETS:
@@ -239,6 +258,10 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--slice-bench", required=True, help="bench folder of the slice's sign-off run")
     parser.add_argument("--top-bench", required=True, help="bench folder of the top's sign-off run")
+    parser.add_argument("--max-cells", type=int, nargs=2, metavar=("SLICE", "TOP"),
+                        default=[MAX_CELLS["slice"], MAX_CELLS["top"]], help="placed cells of each level's own")
+    parser.add_argument("--max-hold-buffers", type=int, nargs=2, metavar=("SLICE", "TOP"),
+                        default=[MAX_HOLD_BUFFERS["slice"], MAX_HOLD_BUFFERS["top"]])
     args = parser.parse_args()
 
     report = Report()
@@ -252,6 +275,10 @@ def main():
         ("slice_utilization", lambda: check_utilization(report, args.slice_floorplan_def, args.slice_place_def,
                                                               args.slice_def, masters, sites)),
         ("channel_width", lambda: check_channels(report, args.top_def, masters)),
+        ("slice_cells", lambda: check_cells(report, "slice", args.slice_def, masters, args.max_cells[0],
+                                            args.max_hold_buffers[0])),
+        ("top_cells", lambda: check_cells(report, "top", args.top_def, masters, args.max_cells[1],
+                                          args.max_hold_buffers[1])),
         ("slice_bench", lambda: check_bench(report, "slice", args.slice_bench)),
         ("top_bench", lambda: check_bench(report, "top", args.top_bench)),
     ]
