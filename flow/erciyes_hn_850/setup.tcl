@@ -27,3 +27,7 @@ set hold_margin 0
 # Repair may resize scan flops (SDFH, SDFL) within their kind, as at the 850 slice, whose worst path under coupling
 # at global route started at an SDFHx1 driving five loads in 202 ps.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+
+# Global routing may end over the capacity cuts where every such edge has free tracks, as at the 850 slice: the
+# grade's first route ended one M3 track over the cut on one gcell edge of the spine (126.0, 75.2 um).
+set groute_overflow_on_free_tracks 1
