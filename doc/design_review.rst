@@ -453,3 +453,103 @@ coupling-aware estimate of each final layout. The figures come from run record E
        hand-off takes every view from ECO 2. The slice's ECO 2 abstract equals the release's
        (``make check-eco2-slice-pins``).
      - ``make signoff`` (flat timing, check-eco2-slice-pins); ``make handoff``
+
+850 MHz grade plan review
+-------------------------
+
+The plan of the 850 MHz grade (specification, section 850 MHz grade) was read with the rest of the specification,
+the grade's locked limits, constraints, sign-off configurations and layout settings by a reviewer who had not
+written it, before the grade was signed off. Nothing was run for the review. Its cases were then worked through
+the grade's first full build of both levels, whose figures are in run record 850 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - G-1
+     - Hold repair stops each missing end at 0 ps of coupled slack. A short link, such as a scan link inside one
+       leaf or a port register's input, gains little once coupling is taken away, so such an end could sit near
+       +0 to +2 ps at FF in sign-off, under the +5 ps goal, and miss flat hold, which reads a block's inner hold
+       4 to 6 ps worse.
+     - critical
+     - Not changed after measuring. Without coupling the grade's final layouts hold +7.7 ps at the slice and
+       +6.2 ps at the top at FF, and flat timing judges hold across the levels. A miss there goes back to the
+       hold margin, repaired without coupling.
+     - whole sign-off, slack; ``make flat-timing`` in ``make signoff GRADE=850``
+   * - G-2
+     - Each path's fit is judged without coupling, though coupled slack binds. With release 1.3's cells the
+       chain table's refill and the collapse loop would miss by about 30 and 50 ps under coupling, and neither
+       can be retimed without an RTL change.
+     - high
+     - The grade's routed layouts give the coupled figure of every class: the slice's worst under coupling is
+       +26.8 ps and the top's +57.5 ps, so every class meets it. The run record gives them by class.
+     - ``make xtalk-850``; run record 850 MHz grade
+   * - G-3
+     - The port split rests on a slack through the slice's view, and neither level enforces it: a top whose
+       arrival at a slice pin passes 700 ps still passes both levels while the slice uses less than its 476 ps.
+     - high
+     - Flat timing times every path through a slice pin whole, in both modes, at SS and FF, which is the check
+       that counts. The run record gives the top's arrival at each class of slice pin from the grade's top.
+     - ``make flat-timing`` in ``make signoff GRADE=850``; run record 850 MHz grade
+   * - G-4
+     - The die-to-die read side, the slice outputs into the merge, the router's hash and queue select, and the
+       ports under the 1,176 ps bound are missing from the table of path classes.
+     - medium
+     - The run record gives the worst slack of each class of the grade's top from its sign-off.
+     - whole sign-off, slack; run record 850 MHz grade
+   * - G-5
+     - Nothing counts placed cells or hold buffers, so a slice of 31,000 cells or 900 hold buffers would pass.
+     - medium
+     - Done. ``make targets`` counts each level's placed cells with a function and its hold buffers against
+       30,000 cells and 800 or 2,000 hold buffers, and its bad case fails both. The grade's first build has
+       28,385 cells and 405 hold buffers at the slice, 27,748 and 857 at the top.
+     - ``make targets`` in ``make signoff GRADE=850``; ``make targets-rejects``
+   * - G-6
+     - Nothing caps SLVT during repair, so the share could pass 25% with no way back but a rebuild.
+     - medium
+     - Not changed after measuring: the grade's slice holds 920 SLVT cells of 28,385 (3.2%) and its top 92 of
+       27,748 (0.3%).
+     - ``make targets`` (SLVT share)
+   * - G-7
+     - The power estimate held the memories constant with the clock, quoted a memory share that the power table
+       does not give, and argued drop for the even storm only.
+     - medium
+     - Done. The estimate now scales every dynamic part, the memories' Liberty power included, and names the
+       worse of both storms. Sign-off's power and drop figures replace it.
+     - whole sign-off, power and ir; the one-slice storm and the drop budget steps
+   * - G-8
+     - Every scan flop family was freed for resizing, while the plan named only SDFH, and a stronger flop shortens
+       its shift link.
+     - medium
+     - Done. The plan names both families at both levels. Hold repair mends the shift links that a resize
+       shortens, and the shift mode meets hold under coupling.
+     - ``make xtalk-850`` (shift); scan shift through all 20 chains in ``make netlist-checks``
+   * - G-9
+     - The scripted round on the final layout was not a stage, and an edit after the views would leave them out
+       of step.
+     - medium
+     - Done. The level's own ECO stage, before the final stage and the views, is the grade's ECO, and a miss
+       found later goes back to its settings.
+     - ``make xtalk-850``
+   * - G-10
+     - The plan gave a setup margin of 10 ps at both levels, while the top keeps 20 ps.
+     - low
+     - Done. The plan gives 10 ps at the slice and 20 ps at the top.
+     - specification
+   * - G-11
+     - The tracker row named both 26 entries and the requirements' 32.
+     - low
+     - Done. The row names the 26 entries that the RTL holds, each with its line and its evicted line.
+     - specification
+   * - G-12
+     - Global routing may end over the M2 cut, and only the final stage would find router violations left in the
+       channel above the chain table.
+     - low
+     - The route stage counts the router's violations (0 at both levels in the grade's build), and the ECO stage
+       clears any that remain before the final stage.
+     - route stage summary; final stage's router check; sign-off drc

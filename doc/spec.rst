@@ -709,8 +709,8 @@ egress choice keeps 846 ps, 4 ps less than at release 1.3. In ``shift`` the slic
      - +176.0
      - +102.0
      - fits
-   * - the tracker's line compare (26 entries at ``TRK_DEPTH`` 26, the requirements' 32-entry tracker):
-       ``u_trk`` to its own gates, ``s3_hit`` to ``u_trk``
+   * - the tracker's line compare, over its 26 entries (``TRK_DEPTH`` 26), each with its line and the line that it
+       evicts: ``u_trk`` to its own gates, ``s3_hit`` to ``u_trk``
      - +173.6, +193.7
      - +99.6, +119.7
      - fits
@@ -756,10 +756,12 @@ Flow
        buffer every net into the slices (4,877 buffers at release 1.0's global route)
    * - thresholds and sizes
      - repair takes LVT and SLVT where slack needs them; the limit is 25% SLVT, and the power goals bound the rest.
-       Repair may also resize scan flops within their kind (SDFHx1 to SDFHx4), which release 1.3 barred: at the
-       grade's global route the worst path under coupling started at an SDFHx1 that drove five loads in 202 ps
+       Repair may also resize scan flops within their family (SDFH and SDFL, x1 to x4) at both levels, which
+       release 1.3 barred: at the grade's global route the worst path under coupling started at an SDFHx1 that
+       drove five loads in 202 ps. A stronger flop shortens its shift link, which hold repair then mends
    * - margins
-     - setup repair to 10 ps over the SDC's uncertainty at the tree, as release 1.3. Hold repair aims at 0 ps over
+     - setup repair to 10 ps over the SDC's uncertainty at the slice's tree and 20 ps at the top's, as release 1.3.
+       Hold repair aims at 0 ps over
        the SDC's 8 ps and mends only the ends that miss it: under the coupling-aware timer hold slack already holds
        what neighbours take from an early edge, and padding ends that met hold put 399 to 431 delay cells in, one of
        them on the chain table's read enable, whose setup path then missed by up to 79 ps. Release 1.2 read hold at FF
@@ -775,19 +777,21 @@ Flow
      - release 1.3's, read from its floorplans; the pin placer puts the grade's netlist elsewhere within the same
        order, which changed 824 lines of the slice's abstract in the grade's first build
    * - ECO stage
-     - the levels' own ECO stage on the routed database, with the timer on; a scripted round on the final layout if
-       the coupling estimate still finds a miss
+     - the levels' own ECO stage on the routed database, with the timer on, repairs what misses under coupling
+       before the final stage and the views; a miss that the coupling estimate of the final layout still finds goes
+       back to that stage's settings, not to a later edit of the final layout
    * - order
      - the slice to its views (one corner a session), then the top on them, then both levels' final checks
 
 Power and drop
 ~~~~~~~~~~~~~~
 
-Of the slice's 31.7 mW at its storm, 25.1 mW are its memories at their Liberty power and the specification's
-figures, which do not follow the clock. The cells' 6.6 mW follow it (6.25% more) and grow with the grade's extra
-cells and faster thresholds, so the slice is expected near 33 mW, under its 35.0 mW goal, and the block near
-160 mW, under 172 mW. Drop follows current: release 1.3's slice drop of 0.36% and top drop of 1.03% become about
-0.38% and 1.10%, within the shares of 0.6% and 1.8% and the sum of 2.4% at peak.
+Power at the storm is energy per cycle times the clock, so at the same activity every dynamic part, the
+memories' Liberty power included, rises by 6.3%, while leakage and the specification's fixed memory figures stay.
+Release 1.3's slice drew 31.7 mW, so the grade's slice is expected near 33.5 mW with its extra cells and LVT,
+under its 35.0 mW goal, and the block near 164 mW, under 172 mW. Drop follows current: release 1.3's slice drop of
+0.36% and top drop of 1.03% (the worse of the even and the one-slice storm) become about 0.38% and 1.10%, within
+the shares of 0.6% and 1.8% and the sum of 2.4% at peak.
 
 Targets
 ~~~~~~~
