@@ -37,6 +37,44 @@ erciyes_hn,setup_slack_ns,0.145273
 erciyes_hn,synth_cells,21689
 erciyes_hn,timed_endpoints,42021
 erciyes_hn,wire_length_um,306592
+erciyes_hn_850,bench_ack_alternation0_dreq,300
+erciyes_hn_850,bench_ack_alternation1_dreq,300
+erciyes_hn_850,bench_ack_alternation2_dreq,300
+erciyes_hn_850,bench_ack_alternation3_dreq,300
+erciyes_hn_850,bench_cycles,7679
+erciyes_hn_850,bench_dreq_per_kcycle,1000
+erciyes_hn_850,bench_drsp_hold_mreq_per_kcycle,1000
+erciyes_hn_850,bench_evicting_line_retries,24
+erciyes_hn_850,bench_fill_chain_retries,24
+erciyes_hn_850,bench_fill_tracker_retries,1901
+erciyes_hn_850,bench_heavy_evictions,109
+erciyes_hn_850,bench_heavy_retries,3954
+erciyes_hn_850,bench_mreq_per_kcycle,1000
+erciyes_hn_850,bench_onestorm_dreq_per_kcycle,607
+erciyes_hn_850,bench_onestorm_mreq_per_kcycle,589
+erciyes_hn_850,bench_onestorm_retries,2105
+erciyes_hn_850,bench_random_evictions,114
+erciyes_hn_850,bench_random_forwards,1493
+erciyes_hn_850,bench_random_retries,1800
+erciyes_hn_850,bench_retry_total,144
+erciyes_hn_850,bench_retry_worst,144
+erciyes_hn_850,bench_storm_from_ns,3932
+erciyes_hn_850,bench_storm_retries,0
+erciyes_hn_850,bench_storm_to_ns,6284
+erciyes_hn_850,bench_up_after_reset_cycles,264
+erciyes_hn_850,cell_area_um2,5546.14
+erciyes_hn_850,core_area_um2,11778.2
+erciyes_hn_850,die_area_um2,61529.9
+erciyes_hn_850,excepted_endpoints,456
+erciyes_hn_850,exceptions,28
+erciyes_hn_850,hold_slack_ns,0.006075
+erciyes_hn_850,max_delays_ns,1.176
+erciyes_hn_850,period_ns,1.176
+erciyes_hn_850,power_mw,160.927
+erciyes_hn_850,setup_slack_ns,0.097378
+erciyes_hn_850,synth_cells,22470
+erciyes_hn_850,timed_endpoints,42161
+erciyes_hn_850,wire_length_um,310480
 erciyes_hn_eco1,bench_ack_alternation0_dreq,300
 erciyes_hn_eco1,bench_ack_alternation1_dreq,300
 erciyes_hn_eco1,bench_ack_alternation2_dreq,300
@@ -136,6 +174,29 @@ hn_slice,setup_slack_ns,0.074619
 hn_slice,synth_cells,24545
 hn_slice,timed_endpoints,23174
 hn_slice,wire_length_um,219179
+hn_slice_850,bench_credit_blocked0_req_per_kcycle,996
+hn_slice_850,bench_credit_blocked1_req_per_kcycle,996
+hn_slice_850,bench_credit_blocked2_req_per_kcycle,996
+hn_slice_850,bench_entry_release_cycles,4
+hn_slice_850,bench_fwd_latency_cycles,5
+hn_slice_850,bench_fwd_per_kcycle,1000
+hn_slice_850,bench_hotline_fwd_per_kcycle,1000
+hn_slice_850,bench_hotline_outstanding_peak,16
+hn_slice_850,bench_req_per_kcycle,1000
+hn_slice_850,bench_retry_worst,8
+hn_slice_850,bench_storm_inflight_peak,21
+hn_slice_850,cell_area_um2,4453.97
+hn_slice_850,core_area_um2,11559.3
+hn_slice_850,die_area_um2,11617.3
+hn_slice_850,excepted_endpoints,0
+hn_slice_850,exceptions,4
+hn_slice_850,hold_slack_ns,0.005514
+hn_slice_850,period_ns,1.176
+hn_slice_850,power_mw,33.0102
+hn_slice_850,setup_slack_ns,0.057497
+hn_slice_850,synth_cells,24841
+hn_slice_850,timed_endpoints,23174
+hn_slice_850,wire_length_um,237867
 hn_slice_eco2,bench_credit_blocked0_req_per_kcycle,996
 hn_slice_eco2,bench_credit_blocked1_req_per_kcycle,996
 hn_slice_eco2,bench_credit_blocked2_req_per_kcycle,996
