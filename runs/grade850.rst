@@ -229,3 +229,68 @@ Wall time
 
 At 8 threads: slice synthesis 14 s, floorplan 2 s, placement 25 s, tree 42 s, routing 122 s, ECO 12 s, final 7 s;
 top synthesis 8 s, floorplan 1 s, placement 22 s, tree 28 s, routing 76 s, ECO 17 s, final 12 s.
+
+Sign-off
+--------
+
+``make signoff GRADE=850`` ran on the working build of commit e75bf9b, whose build inputs are those of 73f3716.
+Its whole sign-off runs, with ``--record``, gave::
+
+   SIGNOFF PASS hn_slice_850: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS erciyes_hn_850: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slice's run took 2,090 s and the top's 8,476 s (its ``drc`` check 8,126 s and ``mutants`` 8,476 s, side by
+side), at ``-j 4``. The goals checks passed: setup at SS +57.5 ps at the slice and +97.4 ps at the top, hold at FF
++5.5 ps and +6.1 ps, power at the storm 33.010 mW at the slice and 160.927 mW for the block. The mutants checks keep
+release 1.3's survivors, 19 at the slice and 16, 24, 28, 90, 95 and 97 at the top, with their bars met.
+
+.. list-table:: Worst setup slack at SS by class of path in sign-off, ``func`` (ps)
+   :header-rows: 1
+
+   * - level, class
+     - release 1.3 at 1.25 ns
+     - 850 MHz grade at 1.176 ns
+   * - slice, ``req_valid`` into the C0 registers (476 ps inside at the grade)
+     - +117.4
+     - +57.5 (the slice's worst)
+   * - slice, ``fwd_ready`` into the egress choice
+     - +75.8 (release 1.3's worst)
+     - +137.1
+   * - slice, collapse loop (``u_clp`` to itself)
+     - +110.6
+     - +122.9
+   * - slice, ``ack_fid_q`` into the collapse unit
+     - +143.7
+     - +146.2
+   * - slice, chain table read to the refill copies (``u_fct`` to ``u_clp``)
+     - +113.6
+     - +151.4
+   * - slice, owner table update (``u_own`` to itself)
+     - +83.0
+     - +156.2
+   * - top, credit inputs (``msnp_crd``, ``drsp_crd``) into the merge and the die-to-die output
+     - +171.1, +146.4
+     - +97.4, +105.5 (the top's worst)
+   * - top, router to a slice's ``req_data``
+     - +176.0
+     - +268.9
+   * - top, merge to itself, merge to the die-to-die write data
+     - +211.6, +203.6
+     - +249.4, +289.2
+   * - top, die-to-die ingress read side to the remap table and the router
+     - +275.7, +279.0
+     - +309.9, +279.4
+   * - top, a slice's forward outputs into the merge
+     - +370.5
+     - +359.6
+
+Every class of the slice but its input registers is faster than in release 1.3 despite the shorter period,
+because repair aimed at the slack under coupling, which on release 1.3's layout lay up to 75 ps below the plain
+slack on the collapse and owner paths. The worst path of the slice is ``req_valid`` through its port buffer, a delay cell for hold, an AND2 and two
+rebuffers into ``s0_line[19]``; the worst of the top is ``msnp_crd`` into the merge's credit flag, with 500 ps
+outside.
+
+Release 1.3 still builds unchanged. A fresh clone of commit 867c8bc built with ``make all`` (6 threads) gave the
+same final DEF checksums as run record Release 1.3: ``hn_slice/final`` 2c3bfe26798f055a,
+``erciyes_hn_eco1/final`` e762156bb0008c17, ``erciyes_hn/final`` 68c6eb3b37af9eed, ECO 2 slice 4498c27dfcda1868
+and ECO 2 top 75e49e28a697f120.
