@@ -477,9 +477,9 @@ the grade's first full build of both levels, whose figures are in run record 850
        +0 to +2 ps at FF in sign-off, under the +5 ps goal, and miss flat hold, which reads a block's inner hold
        4 to 6 ps worse.
      - critical
-     - Not changed after measuring. Without coupling the grade's final layouts hold +7.7 ps at the slice and
-       +6.2 ps at the top at FF, and flat timing judges hold across the levels. A miss there goes back to the
-       hold margin, repaired without coupling.
+     - Not changed after measuring. Sign-off reads hold at FF of +5.5 ps at the slice (a memory's write data pin)
+       and +6.1 ps at the top, over the +5 ps goal but with little to spare, and flat timing judges hold across
+       the levels. A miss there goes back to the hold margin, repaired without coupling.
      - whole sign-off, slack; ``make flat-timing`` in ``make signoff GRADE=850``
    * - G-2
      - Each path's fit is judged without coupling, though coupled slack binds. With release 1.3's cells the

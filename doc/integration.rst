@@ -23,6 +23,9 @@ storm" is the top's power and drop run on the ``onestorm`` workload that ``make 
 layout. A file name stands for that view or log of the same build. Where a figure of release 1.0 is given for
 comparison, it is named as such.
 
+The 850 MHz grade of the block has the same abstract and differs in its timing, power and views, which section
+Speed grades gives. Its figures are named as the grade's.
+
 Outline and orientation
 -----------------------
 
@@ -551,6 +554,23 @@ the commit that built them. None of them is committed.
 A flat timing run of the die reads each level's netlist and SPEF (the slice's once for each instance) with the
 SDCs, as ``make flat-timing`` does for the block. The SDCs take the port budgets at the mean clock arrival from the
 sign-off command's SDC procedures (``source /opt/signoff/sdc.tcl``), which such a run needs beside them.
+
+Speed grades
+------------
+
+The block comes in two grades: release 1.3 at 800 MHz (``erciyes_hn`` built from ``hn_slice``) and the 850 MHz
+grade, a new layout of both levels with ``clk`` at 1.176 ns and the same function (specification, section 850 MHz
+grade). Both grades have the same abstract: each level's LEF of the 850 MHz grade equals release 1.3's byte for
+byte (``make check-grade-850-abstracts``), so the outline, the pins and their order, the blocked layers, the bump
+sites and the supply straps are the same, and the die's floorplan, grid and routing take either grade unchanged.
+
+What changes with the grade is the timing and the layout inside the outline. The die takes the grade's GDS,
+netlist, Liberty at each corner, SPEF and SDC, which ``make handoff GRADE=850`` writes into
+``build/handoff-850/`` with a manifest that names the grade. The grade's SDC has ``clk`` at 1,176 ps and bounds the
+crossings and asynchronous inputs by 1,176 ps. The port budgets outside the block stay as they are in picoseconds
+(500 ps on the mesh ports, 625 ps on the die-to-die ports), so the die's side of each port path is unchanged and
+the block keeps 74 ps less inside. A die built for 850 MHz must run its own side of the mesh and die-to-die paths
+at the same budgets, and its clock tree must meet the same insertion and skew at the ``clk`` pin.
 
 Known limits
 ------------

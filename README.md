@@ -5,9 +5,10 @@ partition placed four times, own a quarter of the line addresses each by hash. A
 forwards each ownership request to it and records the requester as the next owner at once, so requests to one line
 form a chain of forwards. The top level routes requests from the mesh and the other die to the slices, merges their
 messages onto the snoop, response and die-to-die channels, and holds the register port, the remap table and memory
-BIST behind a TAP. It is built in ASAP7 for 800 MHz with 24 SRAM macros.
+BIST behind a TAP. It is built in ASAP7 for 800 MHz with 24 SRAM macros, and in an 850 MHz grade of the same block
+with the same abstract.
 
-![routed top level: four slices at the corners, the spine between them](runs/release11_erciyes_hn.png)
+![routed top level of the 850 MHz grade: four slices at the corners, the spine between them](runs/grade850_erciyes_hn.png)
 
 Both levels are **signed off**, and **release 1.3 is cut**: it is commit d8c3863, whose build inputs are those of
 commit e433114. Release 1.3 is release 1.2 with ECO 2 at both levels, a timing ECO that repairs what the router's
@@ -29,6 +30,37 @@ all still build, and `make` rebuilds release 1.1's slice and release 1.2's top u
 RTL was frozen at commit 70aeb7f. `signoff/pending` holds one row of the project's own: release 1.1's slice power at
 the storm, 31.727 mW (31.729 mW after ECO 2) against release 1.0's 31.697 mW, a miss of release 1.1's target (below).
 What remains weak is listed in the integration notes, section Known limits.
+
+The **850 MHz grade** (specification, section 850 MHz grade) is a new layout of both levels with `clk` at 1.176 ns,
+the function of release 1.3 and release 1.3's outlines, pins and pin order: both levels' abstracts equal release
+1.3's byte for byte, so the die takes either grade (integration notes, section Speed grades). `make GRADE=850`
+builds it from synthesis with the router's coupling-aware timer on from placement (run record 850 MHz grade,
+`runs/grade850.rst`). Whole sign-off runs of the working build at commit e75bf9b gave SIGNOFF PASS at
+`hn_slice_850` (28 passed) and `erciyes_hn_850` (29 passed), with the grade's goals met. **The 850 MHz grade is not yet
+released**: release 1.4, which needs a clean clone's `make GRADE=850` and `make signoff GRADE=850` and then
+`signoff run --release` at both levels, has not been run. Every figure below the next table is release 1.3's
+unless it names the 850 MHz grade.
+
+### 850 MHz grade against release 1.3
+
+Sign-off figures are from the whole sign-off runs named above; with coupling, from `make xtalk-850` on the final
+layouts; release 1.3's are from its release build, and its coupled figures at 1.176 ns from the same estimate on its
+layouts with the grade's constraints (run record 850 MHz grade).
+
+| figure | release 1.3 (800 MHz) | target of the grade | 850 MHz grade |
+|---|---|---|---|
+| core clock `clk` | 1.25 ns | 1.176 ns | 1.176 ns |
+| setup at SS, sign-off | slice +75.8 ps, top +146.4 ps (at 1.25 ns) | at least +25 ps | slice +57.5 ps, top +97.4 ps |
+| hold at FF, sign-off | slice +10.8 ps, top +10.0 ps | at least +5 ps | slice +5.5 ps, top +6.1 ps |
+| setup at SS with coupling, `func` | slice -75.6 ps on 838 ends, top -67.2 ps on 28 (timed at 1.176 ns) | at least 0 ps | slice +26.8 ps, top +57.5 ps |
+| setup at SS with coupling, `shift` | - | at least 0 ps | slice +6,417.9 ps, top +750.8 ps |
+| hold at FF and SS with coupling, both modes | slice +2.3 and +19.2 ps, top +2.3 and +7.2 ps | at least 0 ps | slice +2.1 and +8.9 ps, top +2.3 and +14.5 ps |
+| power at peak, storm | slice 31.729 mW, block 154.475 mW | slice at most 35.0 mW, block 172 mW | slice 33.010 mW, block 160.927 mW |
+| SLVT share | 0.4% | at most 25% | slice 3.2%, top 0.3% |
+| placed cells with a function | slice 27,896, top 26,789 | at most 30,000 a level | slice 28,385, top 27,748 |
+| hold buffers | slice 494, top 678 | at most 800 and 2,000 | slice 405, top 857 |
+| slice utilization at the floorplan | 52.6% | 53% | 52.9% |
+| abstracts against release 1.3's | - | equal at both levels | equal (`make check-grade-850-abstracts`) |
 
 ### ECO 2 (release 1.3) against release 1.2
 
@@ -122,6 +154,11 @@ make eco1-proof   # the counter saturation proof on the patched register block (
 make cell-kinds   # the final layouts' cells by kind, and where the hold buffers sit
 make model        # protocol and pipeline models (outside CI)
 make test         # the checks that CI runs
+
+make GRADE=850            # both levels of the 850 MHz grade from synthesis to GDS and views
+make signoff GRADE=850    # whole sign-off of both grade levels, the one-slice storm, the own checks and the
+                          # coupling-aware estimate (xtalk-850), and the abstract compare with release 1.3
+make handoff GRADE=850    # the grade's hand-off views in build/handoff-850, with a manifest that names the grade
 ```
 
 `build/` holds every result and is made afresh from the committed files; each stage reruns when the content of its
@@ -139,9 +176,9 @@ and the commit. None of them is committed.
 `make test` is the test command, and `.ci/run` installs what it uses and calls it. It runs the slice and top
 testbenches through sign-off's lock, design, bench, mutants and coverage checks, applies ECO 1's patches and runs the
 patched bench through the ECO's lock, design and bench checks, checks the lock of both ECO 2 configurations (whose
-bench is ECO 1's), places the slice, proves the placed
-netlist equal to the RTL, runs the early sign-off on both levels, and holds the slice's floorplan and placement to
-the floorplan and scan targets. The checks run side by side (`runs/ci_time.rst`), and the run ends with one line
+bench is ECO 1's) and of both 850 MHz configurations, places the slice, proves the placed netlist equal to the RTL,
+runs the early sign-off on both levels of release 1.3 and of the 850 MHz grade (the placed slice and the
+synthesized top), and holds the slice's floorplan and placement to the floorplan and scan targets. The checks run side by side (`runs/ci_time.rst`), and the run ends with one line
 giving the number of checks passed and failed.
 
 ## Documents
