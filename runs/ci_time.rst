@@ -151,3 +151,40 @@ idle. The top's function check takes 1,250 s, and the other nine checks add up t
 of that (1,520 s), and it ended at 1,576 s. Three lanes, with the ECO 1 function check started beside the top's at
 the run's start, would leave the top's function check to set the time, some 21 minutes; that has not been tried, and
 the CI runner is as it was in release 1.2.
+
+Release 1.4
+-----------
+
+CI gained three checks for the 850 MHz grade: ``ci-lock-850``, the lock of both grade configurations, and
+``ci-early-hn_slice_850`` and ``ci-early-erciyes_hn_850``, sign-off's early run on the grade's placed slice and
+synthesized top. ECO 1's patches are applied once, before the lanes start. The runner now has three lanes
+(``make -j 3``): the top's function check on 7 cores, and two lanes of 4 cores each, one of which starts the ECO 1
+function check at the run's start beside the top's, as the record of release 1.3 above proposed. The checks that
+read the placed slice still wait for ``ci-place-hn_slice``. 7 + 4 + 4 threads make the machine's 15 cores.
+
+On a clean clone of 235e6c1, with ``CI=true``, an empty ``HOME`` and nothing else running on the machine's 15 cores,
+``.ci/run`` passed 13 of 13 checks in 986 s (991 s with the package install)::
+
+   ci-function-hn_slice             pass    183s
+   ci-lock-eco2                     pass      2s
+   ci-lock-850                      pass      2s
+   ci-place-hn_slice                pass     14s
+   ci-early-erciyes_hn              pass     57s
+   ci-floorplan-hn_slice            pass      2s
+   ci-floorplan-rejects             pass      2s
+   ci-early-erciyes_hn_850          pass     59s
+   ci-function-erciyes_hn_eco1      pass    406s
+   ci-early-hn_slice_850            pass     93s
+   ci-equivalence-hn_slice          pass     16s
+   ci-early-hn_slice                pass     81s
+   ci-function-erciyes_hn           pass    985s
+   checks ended after 986 s
+   ci: 13 passed, 0 failed
+
+That is 16.4 minutes, within the aim of 20. The top's function check sets the time: it ended a second before the
+run, and the twelve other checks (867 s together) ended in the other two lanes while it ran. The one-minute load,
+sampled every 10 s, had a median of 6.9 and a maximum of 7.8. This run was on a different machine of the same kind
+from release 1.3's measurement above, and its checks ran faster one by one (the top's function check 985 s against
+1,250 s, the slice's 183 s against 464 s), so the two totals measure the machines as well as the lanes: the lanes'
+own gain is that the ECO 1 function check no longer queues behind the slice's checks, and the run now ends with the
+top's function check, which is as soon as it can end with that check on 7 cores.
