@@ -572,6 +572,42 @@ crossings and asynchronous inputs by 1,176 ps. The port budgets outside the bloc
 the block keeps 74 ps less inside. A die built for 850 MHz must run its own side of the mesh and die-to-die paths
 at the same budgets, and its clock tree must meet the same insertion and skew at the ``clk`` pin.
 
+Power and drop change with the clock. The grade's release build (run record Release 1.4) gives these figures at
+the storms, beside release 1.3's from its release build (run record Release 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3, 800 MHz
+     - 850 MHz grade
+   * - slice power at the slice storm
+     - 31.729 mW
+     - 33.010 mW (25.918 mW of it in the memories, 2.023 mW in the clock tree, 0.668 mW leakage)
+   * - block power at the even storm
+     - 154.475 mW
+     - 160.927 mW (156.919 mW of it in the slices and the die-to-die buffers)
+   * - block power at the one-slice storm
+     - 154.4 mW
+     - 160.81 mW
+   * - slice's own static drop, VDD and VSS
+     - 0.365%
+     - 0.381% and 0.378%
+   * - top's static drop at its cells, VDD (VSS)
+     - 1.035% (0.999%)
+     - 1.081% (1.044%)
+   * - worst sum at a slice's pins, at peak (1.25 x peak)
+     - 0.939% (1.174%) at ``u_slice0``
+     - 0.979% (1.224%) at ``u_slice0``
+
+The power and drop grow by about 4%, less than the clock's 6.3%: the dynamic parts rise with the clock, while
+leakage and the memories' fixed figures of the specification stay (specification, section 850 MHz grade, which
+expected about 33.5 mW and 164 mW). Every figure stays within
+its share (slice 0.6%, top 1.8%, sum 2.4% at peak and 3% at 1.25 times peak) under both storms, so the die's grid
+and bumps take the grade as they take release 1.3. The package and the die's own share of the 3% shrink by the
+difference, 0.05 points at peak. Both storms give the same drop within 0.01 mV at every point, since sign-off counts
+each slice at the power of its own run under either.
+
 Known limits
 ------------
 
@@ -632,6 +668,16 @@ Known limits
   will run its flow with the router's coupling-aware timer and the cures on from global placement, as the trial on
   the slice did (run record Coupling cures trial: setup and hold met under coupling at routing for 573 more cells),
   so that coupling is repaired in the flow rather than by an ECO.
+- The 850 MHz grade holds hold at FF by +5.5 ps at the slice (the write data pin of an owner bank, which needs 50 ps
+  of hold) and +6.1 ps at the top, against the grade's goal of +5 ps, and flat timing reads the same +5.5 ps. Under
+  coupling the grade keeps +2.1 ps at the slice and +2.3 ps at the top at FF. Hold repair in the grade aims at 0 ps
+  with the coupling-aware timer on and mends only the ends that miss, so these are its whole margin (run record
+  850 MHz grade).
+- The grade's top has 857 hold buffers against release 1.3's 678, within its 2,000, and the slice 405 against 494.
+- Sign-off's ``rtl`` check at the slice, in both grades, rests 18 of its 17,147 compare points on 20,000 random
+  cycles rather than a proof (``req_ready``, bits of ``u_egr.fwd_data`` and of the egress slots' messages; sign-off,
+  slice of the grade's release build). The check passes, and the ``equiv`` check proves the layout's netlist equal
+  to the synthesized one, but that part of the RTL-to-netlist comparison is a simulation, not a proof.
 - The constraints time the ``func`` and ``shift`` modes only. Capture, with ``test_mode`` high and ``scan_en`` low,
   has no mode of its own.
 - No capture pattern is generated or simulated here. The capture procedure and the flops to mask at unload

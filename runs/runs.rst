@@ -359,3 +359,13 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - 0 (global route ended one track over the capacity cuts on edges with free tracks)
      - 0
      - slice 4,454.0, top 5,546.1
+   * - Release 1.4
+     - slice, top of the 850 MHz grade
+     - clean clone's ``make GRADE=850`` and ``make signoff GRADE=850``, every step passed; release runs, SIGNOFF
+       PASS
+     - 0 (slice +57.5, top +97.4; with coupling +26.8, +57.5)
+     - 0
+     - +5.5, +6.1 (FF); with coupling +2.1, +2.3
+     - 0 (global route ended one track over the capacity cuts on edges with free tracks)
+     - 0
+     - slice 4,454.0, top 5,546.1

@@ -10,7 +10,19 @@ with the same abstract.
 
 ![routed top level of the 850 MHz grade: four slices at the corners, the spine between them](runs/grade850_erciyes_hn.png)
 
-Both levels are **signed off**, and **release 1.3 is cut**: it is commit d8c3863, whose build inputs are those of
+Both levels are **signed off** in two grades, and **release 1.4 is cut**: it is commit 235e6c1, whose build inputs
+are those of commit 73f3716, and it is the **850 MHz grade** (specification, section 850 MHz grade), a new layout of
+both levels with `clk` at 1.176 ns, release 1.3's function and release 1.3's outlines, pins and pin order. Both
+levels' abstracts equal release 1.3's byte for byte, so the die takes either grade (integration notes, section Speed
+grades). On a clean clone, `make GRADE=850` and `make signoff GRADE=850` passed every step, and `signoff run
+--release` then gave SIGNOFF PASS at `hn_slice_850` (29 passed) and `erciyes_hn_850` (30 passed), with the
+grade's goals met (run record Release 1.4, `runs/release14.rst`). `make GRADE=850` builds the grade from synthesis
+with the router's coupling-aware timer on from placement (run record 850 MHz grade, `runs/grade850.rst`). The
+commits after 73f3716 change only the specification's text, the design review, `README.md`, the integration notes
+and `runs/`, none of which changes a built file.
+
+**Release 1.3** stays the **800 MHz grade**, and `make`, `make signoff` and `make handoff` without a grade still
+build, sign it off and hand it off: it is commit d8c3863, whose build inputs are those of
 commit e433114. Release 1.3 is release 1.2 with ECO 2 at both levels, a timing ECO that repairs what the router's
 coupling-aware timer found missing on the released layouts: setup at SS by up to 93.3 ps at the slice and 30.6 ps at
 the top, and hold by up to 11.9 ps. ECO 2 was made on the routed databases, the slice's from release 1.1 and the
@@ -31,23 +43,16 @@ RTL was frozen at commit 70aeb7f. `signoff/pending` holds one row of the project
 the storm, 31.727 mW (31.729 mW after ECO 2) against release 1.0's 31.697 mW, a miss of release 1.1's target (below).
 What remains weak is listed in the integration notes, section Known limits.
 
-The **850 MHz grade** (specification, section 850 MHz grade) is a new layout of both levels with `clk` at 1.176 ns,
-the function of release 1.3 and release 1.3's outlines, pins and pin order: both levels' abstracts equal release
-1.3's byte for byte, so the die takes either grade (integration notes, section Speed grades). `make GRADE=850`
-builds it from synthesis with the router's coupling-aware timer on from placement (run record 850 MHz grade,
-`runs/grade850.rst`). Whole sign-off runs of the working build at commit e75bf9b gave SIGNOFF PASS at
-`hn_slice_850` (28 passed) and `erciyes_hn_850` (29 passed), with the grade's goals met. **The 850 MHz grade is not yet
-released**: release 1.4, which needs a clean clone's `make GRADE=850` and `make signoff GRADE=850` and then
-`signoff run --release` at both levels, has not been run. Every figure below the next table is release 1.3's
-unless it names the 850 MHz grade.
+Every figure in this README names its grade: the next table gives the 850 MHz grade (release 1.4) against release
+1.3, and every figure below it is release 1.3's at 800 MHz unless it names the 850 MHz grade.
 
 ### 850 MHz grade against release 1.3
 
-Sign-off figures are from the whole sign-off runs named above; with coupling, from `make xtalk-850` on the final
-layouts; release 1.3's are from its release build, and its coupled figures at 1.176 ns from the same estimate on its
+The grade's sign-off figures are from release 1.4's runs (run record Release 1.4); with coupling, from the
+`xtalk-850` step of its `make signoff GRADE=850` on the final layouts; release 1.3's are from its release build, and its coupled figures at 1.176 ns from the same estimate on its
 layouts with the grade's constraints (run record 850 MHz grade).
 
-| figure | release 1.3 (800 MHz) | target of the grade | 850 MHz grade |
+| figure | release 1.3 (800 MHz) | target of the grade | release 1.4 (850 MHz grade) |
 |---|---|---|---|
 | core clock `clk` | 1.25 ns | 1.176 ns | 1.176 ns |
 | setup at SS, sign-off | slice +75.8 ps, top +146.4 ps (at 1.25 ns) | at least +25 ps | slice +57.5 ps, top +97.4 ps |
@@ -61,6 +66,14 @@ layouts with the grade's constraints (run record 850 MHz grade).
 | hold buffers | slice 494, top 678 | at most 800 and 2,000 | slice 405, top 857 |
 | slice utilization at the floorplan | 52.6% | 53% | 52.9% |
 | abstracts against release 1.3's | - | equal at both levels | equal (`make check-grade-850-abstracts`) |
+| flat timing across the levels, `func` | setup +83.0 ps SS, hold +29.9 ps SS and +10.0 ps FF (at 1.25 ns) | met at SS and FF, both modes | setup +113.1 ps SS, hold +21.6 ps SS and +5.5 ps FF; `shift` setup +877.1 ps |
+| static drop, slice and top; sum at peak (1.25 x peak), worst point | 0.365%, 1.035%; 1.035% (1.293%) | 0.6%, 1.8%; 2.4% (3%), both storms | 0.381%, 1.081%; 1.081% (1.351%), both storms |
+| channel between the slices | 10.80 um | at most 12 um | 10.80 um |
+| rates; latency | 1,000 per 1,000 cycles; 5 cycles | at least 980; at most 7 cycles | 1,000; 5 cycles |
+| scan shift, longest `clk` chain | 20 chains; 1,713 | 20 chains; at most 1,750 | 20 chains; 1,680 |
+| memory test through the TAP, final netlists | 28 of 28 | 28 of 28 | 28 of 28 |
+| mutants | bars met (survivors: slice 19; top 16, 24, 28, 90, 95, 97) | bars met | bars met, the same survivors |
+| DRC and LVS (sign-off) | pass | pass | pass |
 
 ### ECO 2 (release 1.3) against release 1.2
 
