@@ -6,7 +6,8 @@ pins and pin order (specification, section 850 MHz grade). ``make GRADE=850`` bu
 ``build/hn_slice_850`` and ``build/erciyes_hn_850`` with each level's own layout scripts and the grade's settings
 (``flow/hn_slice_850/setup.tcl``, ``flow/erciyes_hn_850/setup.tcl``). The figures below are from the layout stages'
 own reports (the router's extraction, SS and FF) and from the coupling-aware estimate (``make xtalk``) on the final
-layouts, at commit 73f3716 and 8 threads.
+layouts, at commit 73f3716 and 8 threads. Release 1.4's clean build of commit 235e6c1, whose build inputs are
+73f3716's, gave the same sign-off figures, coupling figures and pictures (run record Release 1.4).
 
 Attempts at the slice
 ---------------------
