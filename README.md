@@ -49,8 +49,9 @@ Every figure in this README names its grade: the next table gives the 850 MHz gr
 ### 850 MHz grade against release 1.3
 
 The grade's sign-off figures are from release 1.4's runs (run record Release 1.4); with coupling, from the
-`xtalk-850` step of its `make signoff GRADE=850` on the final layouts; release 1.3's are from its release build, and its coupled figures at 1.176 ns from the same estimate on its
-layouts with the grade's constraints (run record 850 MHz grade).
+`xtalk-850` step of its `make signoff GRADE=850` on the final layouts. Release 1.3's are from its release build,
+and its coupled figures at 1.176 ns from the same estimate on its layouts with the grade's constraints (run record
+850 MHz grade).
 
 | figure | release 1.3 (800 MHz) | target of the grade | release 1.4 (850 MHz grade) |
 |---|---|---|---|
@@ -61,7 +62,7 @@ layouts with the grade's constraints (run record 850 MHz grade).
 | setup at SS with coupling, `shift` | - | at least 0 ps | slice +6,417.9 ps, top +750.8 ps |
 | hold at FF and SS with coupling, both modes | slice +2.3 and +19.2 ps, top +2.3 and +7.2 ps | at least 0 ps | slice +2.1 and +8.9 ps, top +2.3 and +14.5 ps |
 | power at peak, storm | slice 31.729 mW, block 154.475 mW | slice at most 35.0 mW, block 172 mW | slice 33.010 mW, block 160.927 mW |
-| SLVT share | 0.4% | at most 25% | slice 3.2%, top 0.3% |
+| SLVT share of the block's cells | 0.4% | at most 25% | 2.7% (slice 3.2%, the top's own cells 0.3%) |
 | placed cells with a function | slice 27,896, top 26,789 | at most 30,000 a level | slice 28,385, top 27,748 |
 | hold buffers | slice 494, top 678 | at most 800 and 2,000 | slice 405, top 857 |
 | slice utilization at the floorplan | 52.6% | 53% | 52.9% |
