@@ -78,3 +78,17 @@ xtalk-850:
 	  done; \
 	done; [ -z "$$failed" ] || { echo "xtalk-850: misses or failures in$$failed"; exit 1; }; \
 	echo "xtalk-850: both levels meet setup and hold under coupling in func and shift"
+
+# ECO 3's targets under coupling: both levels' layouts with their spares, in both modes, each a miss failing the run
+XTALK_ECO3 := hn_slice:build/hn_slice_eco3/final/hn_slice.odb:flow/hn_slice_eco3/setup.tcl \
+  erciyes_hn:build/erciyes_hn_eco3/final/erciyes_hn.odb:flow/erciyes_hn_eco3/setup.tcl
+.PHONY: xtalk-eco3
+xtalk-eco3:
+	@failed=""; for entry in $(XTALK_ECO3); do \
+	  IFS=: read level database setup <<< "$$entry"; \
+	  for mode in func shift; do \
+	    $(MAKE) --no-print-directory xtalk XTALK_DESIGN=$$level XTALK_DB=$$database XTALK_SETUP=$$setup \
+	      XTALK_MODE=$$mode XTALK_REQUIRE_MET=1 XTALK_OUT=build/xtalk/eco3/$$level-$$mode || failed="$$failed $$level-$$mode"; \
+	  done; \
+	done; [ -z "$$failed" ] || { echo "xtalk-eco3: misses or failures in$$failed"; exit 1; }; \
+	echo "xtalk-eco3: both levels meet setup and hold under coupling in func and shift"
