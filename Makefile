@@ -19,6 +19,7 @@ endef
 -include flow/flow.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 -include tools/grade.mk
 -include flow/grade850.mk
 
@@ -34,28 +35,29 @@ endif
 ifeq ($(GRADE),850)
 all: grade-850
 else
-all: final-hn_slice views-hn_slice final-erciyes_hn gds-erciyes_hn eco1-final eco2
+all: final-hn_slice views-hn_slice final-erciyes_hn gds-erciyes_hn eco1-final eco2 eco3
 endif
 
-# Whole sign-off of both levels after ECO 2, one at a time, then the project's own checks of what sign-off doesn't
-# judge, on the ECO 2 netlists and layouts. Every step runs whatever an earlier one gave, and the list of failed
-# steps ends the run. Release 1.1's slice and ECO 1's top are rebuilt as the ECO's starts and not signed off again.
+# Whole sign-off of both levels after ECO 3, one at a time, then the project's own checks of what sign-off doesn't
+# judge, on the ECO 3 netlists and layouts. Every step runs whatever an earlier one gave, and the list of failed
+# steps ends the run. The ECO's starts (release 1.3's ECO 2 layouts) are rebuilt and not signed off again.
 SIGNOFF_WHOLE_JOBS ?= 4
-ECO2_NETLIST_CHECKS := SLICE_NETLIST=build/hn_slice_eco2/final/hn_slice.v \
-  TOP_NETLIST=build/erciyes_hn_eco2/final/erciyes_hn.v TOP_DESIGN=designs/erciyes_hn_eco1.json CHECKS_DIR=build/checks-eco2
-ECO2_FLAT := FLAT_TOP_OUT=build/signoff/erciyes_hn_eco2 FLAT_SLICE_OUT=build/signoff/hn_slice_eco2 FLAT_DIR=build/flat-eco2
-SIGNOFF_STEPS := "signoff run signoff/hn_slice_eco2.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
-  "signoff run signoff/erciyes_hn_eco2.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
-  "signoff run signoff/erciyes_hn_eco2.toml --only power,ir -D workload=test=onestorm -j $(SIGNOFF_WHOLE_JOBS) \
-  --out build/signoff/erciyes_hn_eco2-onestorm" \
-  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco2-onestorm --slice build/signoff/hn_slice_eco2" \
-  "$(MAKE) --no-print-directory netlist-checks $(ECO2_NETLIST_CHECKS)" \
-  "$(MAKE) --no-print-directory flat-timing $(ECO2_FLAT)" "$(MAKE) --no-print-directory targets $(ECO2_FLAT)" \
-  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco2 --slice build/signoff/hn_slice_eco2" \
+ECO3_NETLIST_CHECKS := SLICE_NETLIST=build/hn_slice_eco3/final/hn_slice.v \
+  TOP_NETLIST=build/erciyes_hn_eco3/final/erciyes_hn.v TOP_DESIGN=designs/erciyes_hn_eco1.json CHECKS_DIR=build/checks-eco3
+ECO3_FLAT := FLAT_TOP_OUT=build/signoff/erciyes_hn_eco3 FLAT_SLICE_OUT=build/signoff/hn_slice_eco3 FLAT_DIR=build/flat-eco3
+SIGNOFF_STEPS := "signoff run signoff/hn_slice_eco3.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "signoff run signoff/erciyes_hn_eco3.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "signoff run signoff/erciyes_hn_eco3.toml --only power,ir -D workload=test=onestorm -j $(SIGNOFF_WHOLE_JOBS) \
+  --out build/signoff/erciyes_hn_eco3-onestorm" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco3-onestorm --slice build/signoff/hn_slice_eco3" \
+  "$(MAKE) --no-print-directory netlist-checks $(ECO3_NETLIST_CHECKS)" \
+  "$(MAKE) --no-print-directory flat-timing $(ECO3_FLAT)" "$(MAKE) --no-print-directory targets $(ECO3_FLAT)" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco3 --slice build/signoff/hn_slice_eco3" \
   "$(MAKE) --no-print-directory check-floorplan-hn_slice" \
-  "$(MAKE) --no-print-directory check-floorplan-erciyes_hn_eco2" \
-  "$(MAKE) --no-print-directory check-eco2-slice-pins" \
-  "$(MAKE) --no-print-directory xtalk-eco2"
+  "$(MAKE) --no-print-directory check-floorplan-erciyes_hn_eco3" \
+  "$(MAKE) --no-print-directory check-eco3-slice-pins" \
+  "$(MAKE) --no-print-directory spare-check" \
+  "$(MAKE) --no-print-directory xtalk-eco3"
 # The 850 MHz grade's sign-off: both levels' whole runs, the one-slice storm, and the project's own checks on the
 # grade's netlists and layouts, with the coupling estimate and the abstract compare against release 1.3's views.
 G850_NETLIST_CHECKS := SLICE_NETLIST=build/hn_slice_850/final/hn_slice.v \
@@ -91,7 +93,7 @@ signoff: all
 	[ -z "$$failed" ] || { echo "make signoff: failed$$failed"; exit 1; }; \
 	echo "make signoff: every step passed"
 
-# views for chip integration, from the ECO 2 layouts: GDS, LEF abstract, Liberty at each corner, the final netlist,
+# views for chip integration, from the ECO 3 layouts: GDS, LEF abstract, Liberty at each corner, the final netlist,
 # SPEF and the SDC of each mode, with a manifest of their corners and the commit; none of them is committed
 ifeq ($(GRADE),850)
 # the 850 MHz grade's views, from its own layouts, into a folder of their own; the SDC of each mode keeps the
@@ -115,10 +117,10 @@ handoff: all views-hn_slice_850 views-erciyes_hn_850 parasitics-hn_slice_850 par
 	cat $(HANDOFF)/MANIFEST.txt
 else
 HANDOFF := build/handoff
-handoff: handoff-check-stage all views-hn_slice_eco2 views-erciyes_hn_eco2 parasitics-hn_slice_eco2 \
-  parasitics-erciyes_hn_eco2
+handoff: handoff-check-stage all views-hn_slice_eco3 views-erciyes_hn_eco3 parasitics-hn_slice_eco3 \
+  parasitics-erciyes_hn_eco3
 	rm -rf $(HANDOFF)
-	for entry in hn_slice:build/hn_slice_eco2 erciyes_hn:build/erciyes_hn_eco2; do \
+	for entry in hn_slice:build/hn_slice_eco3 erciyes_hn:build/erciyes_hn_eco3; do \
 	  level=$${entry%%:*}; from=$${entry#*:}; \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $$from/final/$$level.gds $$from/final/$$level.v $$from/views/$$level.lef \
@@ -144,7 +146,8 @@ check-handoff-manifest-rejects:
 # checks that CI runs on every landing, each a target of its own
 # coverage joins from the RTL freeze on
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
-CI_CHECKS := ci-function-erciyes_hn ci-function-erciyes_hn_eco1 ci-function-hn_slice ci-lock-eco2 ci-lock-850 \
+CI_CHECKS := ci-function-erciyes_hn ci-function-erciyes_hn_eco1 ci-function-hn_slice ci-lock-eco2 ci-lock-850 ci-lock-eco3 \
+  ci-spare-rejects \
   ci-place-hn_slice ci-equivalence-hn_slice ci-early-hn_slice ci-early-erciyes_hn ci-floorplan-hn_slice \
   ci-floorplan-rejects ci-early-erciyes_hn_850 ci-early-hn_slice_850
 
@@ -191,6 +194,13 @@ ci-function-erciyes_hn_eco1: eco1-sources
 ci-lock-eco2:
 	signoff run signoff/hn_slice_eco2.toml --only lock -j 1 --out build/ci/lock-hn_slice_eco2
 	signoff run signoff/erciyes_hn_eco2.toml --only lock -j 1 --out build/ci/lock-erciyes_hn_eco2
+
+# ECO 3: the lock of both levels' configurations, and the spare check on its bad inputs
+ci-lock-eco3:
+	signoff run signoff/hn_slice_eco3.toml --only lock -j 1 --out build/ci/lock-hn_slice_eco3
+	signoff run signoff/erciyes_hn_eco3.toml --only lock -j 1 --out build/ci/lock-erciyes_hn_eco3
+
+ci-spare-rejects: check-spare-rejects
 
 # 850 MHz grade: the lock of both levels' configurations, and the early checks of the placed 850 slice and the
 # synthesized 850 top

@@ -1,7 +1,8 @@
 """Picture of an ECO's region: the cells of the start layout in grey, fill darker, the cells that the ECO added in
 red, its tap buffers in yellow and the start cells that it resized in blue, drawn from the two DEF files and the
 cells' LEF sizes. With --whole the picture shows the whole die without fill, other cells dimmed, and each changed
-cell takes at least three pixels."""
+cell takes at least three pixels. With --clusters PATTERN the added cells whose names match it are grouped by its
+first group, and each group is framed in yellow."""
 
 import argparse
 import re
@@ -53,6 +54,7 @@ def main():
     parser.add_argument("--pixels-per-um", type=float, default=12.0)
     parser.add_argument("--margin", type=float, default=4.0)
     parser.add_argument("--whole", action="store_true")
+    parser.add_argument("--clusters")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -107,7 +109,28 @@ def main():
         draw(name, COLOURS["resized"], least)
     for name in added:
         draw(name, COLOURS["tap"] if name.startswith(args.tap_prefix) else COLOURS["added"], least)
+    groups = {}
+    if args.clusters:
+        for name in added:
+            match = re.match(args.clusters, name)
+            if match:
+                groups.setdefault(match.group(1), []).append(name)
+        if not groups:
+            raise SystemExit(f"eco_picture: no added cell matches {args.clusters}")
+    for names in groups.values():
+        left = min(final[name][1] for name in names) - 2.0
+        bottom_um = min(final[name][2] for name in names) - 2.0
+        right = max(final[name][1] + size[final[name][0]][0] for name in names) + 2.0
+        top_um = max(final[name][2] + size[final[name][0]][1] for name in names) + 2.0
+        columns = range(max(0, int((left - x0) * scale)), min(width, int((right - x0) * scale) + 1))
+        rows = range(max(0, int((y1 - top_um) * scale)), min(height, int((y1 - bottom_um) * scale) + 1))
+        for row in rows:
+            for column in columns:
+                if min(row - rows[0], rows[-1] - row, column - columns[0], columns[-1] - column) < 2:
+                    pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] = bytes(COLOURS["tap"])
     write_png(args.out, width, height, pixels)
+    if groups:
+        print(f"eco_picture: {len(groups)} clusters framed")
     print(f"eco_picture: {len(added)} added cells, {len(resized)} resized, region x {x0:.1f} to {x1:.1f} um, y {y0:.1f} to {y1:.1f} um, "
           f"{width} x {height} pixels")
 
