@@ -190,7 +190,7 @@ was reviewed from the requirements and the plan alone.
      - severity
      - fix
      - cover
-   * - S-1
+   * - T-1
      - The top's RTL wires slice s's ``scan_out[j]`` to ``scan_out[4s+j]``. Once the segment drives the port, the
        port has two drivers if that connection stays, and the netlist's ``scan_out[0]`` is a top flop where the RTL
        has the slice pin.
@@ -200,7 +200,7 @@ was reviewed from the requirements and the plan alone.
        ``scan_en`` low and leaves the scan ports out, as for every stitched chain.
      - floorplan and scan check (``scan_chains``, ``slice_chains``); the top's equivalence check in the whole
        sign-off; ``make scan-sim-erciyes_hn``
-   * - S-2
+   * - T-2
      - One capture pulse on ``clk`` and ``reg_clk`` from the same tester edge: a ``reg_clk`` flop launches into the
        first stage of a synchronizer to ``clk``. That path has no timing check, so what the first stage captures
        depends on untimed skew, and the tester can't predict it. The same holds for the crossings into chain 18 and
@@ -209,7 +209,7 @@ was reviewed from the requirements and the plan alone.
      - The integration notes give the capture procedure: one clock is pulsed in a capture cycle and the others are
        held low, and the first stages of synchronizers are masked when the chains are unloaded.
      - integration notes, section Test; no capture pattern is generated or simulated in this project
-   * - S-3
+   * - T-3
      - During shift the scanned state drives the memories' enables and addresses, so the owner banks read rows that
        nothing wrote, and the flops behind the way compare capture the array's power-up contents. The TAP is not
        scanned, and the memory test's controls into ``clk`` logic hold whatever state the TAP is in.
@@ -218,7 +218,7 @@ was reviewed from the requirements and the plan alone.
        capture cone holds a memory's read data or a TAP-driven control as masked at unload. Their logic is
        covered by the memory test and the functional testbenches, not by scan capture.
      - integration notes, Known limits; no capture pattern is generated or simulated in this project
-   * - S-4
+   * - T-4
      - Segments sized for today's slice: a slice of 5,600 scan flops with segments kept at 295 gives chains of
        1,695 and 1,678, and above 5,874 flops a slice the longest chain passes 1,750.
      - low

@@ -608,6 +608,35 @@ and bumps take the grade as they take release 1.3. The package and the die's own
 difference, 0.05 points at peak. Both storms give the same drop within 0.01 mV at every point, since sign-off counts
 each slice at the power of its own run under either.
 
+Spare cells
+-----------
+
+Release 1.5 holds spare cells at both levels of the 800 MHz product, so that a later change of function can be
+made in metal alone (specification, section ECO 3). They were placed into the fill of release 1.3's routed layouts
+without moving a cell, so every other figure of release 1.3 holds, and the abstracts of both levels are unchanged.
+
+Each cluster holds a two-input NAND and NOR, an AOI21 and an OAI21, an inverter and a buffer (LVT, drive x1 or x2),
+a two-input multiplexer built from an AO22 and a select inverter, a scan flop (``SDFHx1``, RVT), and a low and a
+high tie. The slice has 32 clusters (352 cells) and the top 41 (451 cells),
+1.26% and 1.68% of each level's cells with a function, so the block holds 1,859 spare cells with
+its four slices. They lie on a 32 um checkerboard over the standard-cell rows, with extra clusters at the densest
+spot of the tracker, the collapse unit, the egress choice, the register block, the router and the merge, and beside
+the memories. Every cell with a function has a spare of each kind within 20 um of wire run (worst 19.74 um at
+the slice and 19.06 um at the top, ``make spare-check``). The pictures of the run record ECO 3 frame every
+cluster.
+
+Every spare input is held by its cluster's low tie (``spare_NN_low``), and every output is open. The flops' clock,
+data, scan enable and scan input are tied low, so they never toggle, and they are on no clock tree and no scan
+chain. The spares are set don't-touch in the databases. They switch nothing, and their leakage adds
+1.2 uW to the block at the storm.
+
+A metal-only change connects the spares it needs to the changed nets, disconnects those inputs from their tie and
+routes the changed nets again. It may alter signal wires and vias only, M2 to M6 and V1 to V5 in the slice and M2 to
+M7 and V1 to V6 at the top. The cells and their places, fill and decap, the supply nets, the M8 and M9 straps and
+the bumps stay. A change inside the slice changes all four instances, and its views must be written again for the
+top. A repair through a spare at the reach limit costs about 41 to 67 ps at SS, which the slice's +71 ps and the
+top's +148 ps of setup at SS leave room for on most paths.
+
 Known limits
 ------------
 
@@ -649,6 +678,8 @@ Known limits
 - The pending list of sign-off (``signoff/pending``) holds one row of the project's own, the slice's power miss
   at the storm (``release_1_1_slice_power_mw``; release 1.1 named it ``release-1.1:slice_power_mw``). No check of either level is left open there, and no row starts
   with ``tool:``.
+- The 850 MHz grade's layouts (release 1.4) hold no spare cells: a change of function in that grade needs new base
+  layers at both levels. Only the 800 MHz product of release 1.5 has them (section Spare cells).
 - The memories have no layout in the kit, so both GDS files hold them as empty cells, to be replaced by their own
   layouts.
 - The timing models leave out path exceptions with ``-to`` or ``-through`` (the crossings' ``set_max_delay``), so
@@ -681,5 +712,5 @@ Known limits
 - The constraints time the ``func`` and ``shift`` modes only. Capture, with ``test_mode`` high and ``scan_en`` low,
   has no mode of its own.
 - No capture pattern is generated or simulated here. The capture procedure and the flops to mask at unload
-  (section Test) follow from the review of the scan plan (design review, findings S-2 and S-3), and the flops
+  (section Test) follow from the review of the scan plan (design review, findings T-2 and T-3), and the flops
   behind the memories' read data and the TAP's controls lose their capture coverage.

@@ -803,6 +803,172 @@ analysis) setup at SS and hold at FF and SS are at least 0 ps in ``func`` and ``
 across the levels meets setup and hold at SS and FF in both modes, and the abstracts of both levels equal release
 1.3's.
 
+ECO 3
+-----
+
+Release 1.3 holds no spare cell, so any later change of function would need new base layers at both levels. Release
+1.5 adds spare gates and flops to the 800 MHz product as a placement ECO on release 1.3's routed layouts (the ECO 2
+layouts of both levels), so that a later change can be made in metal alone. The RTL, the netlists' logic, every
+start cell and its place, the clock tree, the scan chains, the pins and the outlines stay as they are. The 850 MHz
+grade's layouts are not changed and hold no spares.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in clusters, each with one cell of every kind and its own ties. The kinds are those that a fix of
+this design's control logic most often needs: a changed condition (NAND, NOR, AOI, OAI), a select between two
+values (the multiplexer), an inversion or a buffer to restore a slew, and one more state bit (the flop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - reason
+   * - two-input NAND and NOR
+     - ``NAND2x1``, ``NOR2x1`` (LVT)
+     - the smallest drive that repair allows (the ``xp`` sizes are not used); a gate of either polarity adds or
+       removes one term of a condition
+   * - AOI and OAI
+     - ``AOI21x1``, ``OAI21x1`` (LVT)
+     - two levels of a condition in one stage, which covers most fixes of an enable or a qualifier
+   * - two-input multiplexer
+     - ``AO22x1`` with an ``INVx1`` on the select (LVT), wired as one spare
+     - the kit has no multiplexer cell. The inverter drives ``A2`` from the select, so ``A1`` and ``B1`` are the
+       data, ``B2`` the select, and a change connects three inputs and one output
+   * - inverter
+     - ``INVx2`` (LVT)
+     - drives the 40 um of wire of a repair at the reach limit and back with a slew under 40 ps at SS
+   * - buffer
+     - ``BUFx2`` (LVT)
+     - the smallest buffer in use, for a slew or a hold fix on a new connection
+   * - flop
+     - ``SDFHx1`` (RVT)
+     - the design's own flop, so a new state bit has the clock-to-output, setup and hold of its neighbours. It is
+       a scan flop: a change that uses it can also join it to the nearest chain in metal, so the design keeps
+       full scan, and its scan multiplexer gives a load enable with no extra gate
+   * - ties
+     - ``TIELOx1``, ``TIEHIx1`` (RVT)
+     - the low tie holds every spare input of the cluster; the high tie stands open, so that a change that uses a
+       gate with fewer inputs than it has can tie the rest either way
+
+The gates are LVT because a fix lands on a path that already meets its target and may have little slack left:
+an LVT gate is about a quarter faster than RVT at SS, and the cluster's leakage is negligible either way. No spare
+is SLVT, which keeps the SLVT share as it is.
+
+A cluster holds 11 cells (the multiplexer's two counted apart) in 1.166 um2 and 4.32 um of row. The reach target
+is 20 um: every placed cell with a function lies within 20 um of a spare of every kind, measured as wire runs
+(Manhattan distance between cell centres). A checkerboard lattice of pitch P puts every point within P/2 of a
+lattice point in that measure. A cluster's cells stand up to about 2.5 um from its first cell, and the first cell
+moves up to about 1.5 um to a free site, so 4 um is allowed for both and P = 2 (20 - 4) = 32 um.
+
+Clusters are placed in three passes. The first puts one cluster at the densest spot of each control unit, the
+10 um bin that holds most of the unit's named cells (at the slice the tracker's compare (``u_trk``), the collapse
+unit (``u_clp``) and the egress choice (``u_egr``), at the top the register block (``u_csr``), the router
+(``u_router``) and the merge (``u_merge``)). The second takes the lattice points of the core that have a cell
+with a function within P/2 and no unit cluster within P/4. The third adds a cluster at each cell still beyond the
+reach, farthest first, which covers the cells beside the memories and at the core's edges. Every spare goes on
+sites that only fill or decap covered, so none lies in a memory's halo, in the top's north-south channel or in
+the rowless channel above the slice's chain table, which have no rows. The bank channel between the slice's owner
+banks holds rows and the bank multiplexers, and its cells could not be reached from outside it (the banks on both
+sides are 42 um tall), so its rows take spares like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - placed cells with a function (release 1.3)
+     - 27,896
+     - 26,789
+   * - clusters (unit, lattice, reach)
+     - 32 (3, 23, 6)
+     - 41 (3, 34, 4)
+   * - cells added (spares and ties)
+     - 352 (1.26%)
+     - 451 (1.68%)
+   * - target for cells added
+     - 140 to 557 (0.5% to 2%)
+     - 134 to 535 (0.5% to 2%)
+   * - area added
+     - 37.3 um2
+     - 47.8 um2
+
+Ties and isolation
+~~~~~~~~~~~~~~~~~~
+
+Every input of a cluster's spares is on the cluster's low tie (net ``spare_NN_low``): 20 pins, the multiplexer's
+``A2`` aside, which its select inverter drives. Every output is open. The flop's clock, data, scan enable and scan
+input are tied low, so it never toggles. It has no reset pin (no ASAP7 scan flop has one) and holds whatever state
+it powers up in. No spare is on the clock tree, on a scan chain or behind a clock gate, and every spare is set
+don't-touch, so that no later repair or sizing moves or resizes it. A metal-only change clears that setting on the
+cells it uses.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change that uses the spares may alter only signal wires and their vias: M2 to M6 and V1 to V5 at the slice, and
+M2 to M7 and V1 to V6 at the top, the layers on which the router lays signals (M1 carries only the cells' own
+pins). It may not alter a cell, its place or orientation, the fill and decap, the supply nets on any layer, the M8
+and M9 straps or the bumps. Sign-off judges this with ``[frozen]`` ``base_layers`` against release 1.5's layouts.
+
+A change frees a spare input by disconnecting it from the cluster's low tie and connecting it to the new net,
+uses the output by connecting it to the load, and leaves the tie in place for the inputs it does not use. In the
+database this is a change of connections only: the changed nets lose their wires and are routed again with the
+incremental global route and the detailed router on the signal layers above, every other net keeping its wires,
+and the final database, GDS and views are written as for ECO 3.
+
+Cost
+~~~~
+
+The figures come from the kit's Liberty tables (``scripts/spare_figures.py``), with every tied input low and the
+multiplexer's ``A2`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cluster
+     - slice
+     - top
+   * - area
+     - 1.166 um2
+     - 37.3 um2, 0.84% of the standard cells
+     - 47.8 um2
+   * - leakage at SS
+     - 59.3 nW
+     - 1.90 uW
+     - 2.43 uW
+   * - leakage at TT (the storm's corner)
+     - 7.17 nW
+     - 0.23 uW
+     - 0.29 uW
+
+The spares switch nothing, so their power at the storm is their leakage: the block gains 1.21 uW with four
+slices, far below what the power goals leave (slice 32.05 mW against release 1.3's 31.729 mW, block 156.0 mW
+against 154.475 mW).
+
+A repair through a spare at the reach limit adds 20 um of wire from the net to the spare and 20 um back. At SS,
+with the platform's wire estimate (32.3 ohm and 0.173 fF a um), a 40 ps input slew and an RVT ``INVx1`` as the
+load, the driver's extra load costs 12 to 14 ps (an RVT ``BUFx2`` driving), the wires 3 ps, and the spare 24 ps
+(inverter) to 53 ps (multiplexer): 41 to 67 ps in all, 51 to 57 ps for the NAND, NOR, AOI, OAI and buffer. The
+slice's setup at SS has 71 ps and the top's 148 ps, so such a repair fits on every path that is not within 70 ps of
+its limit. A repair nearer the limit takes a spare closer to the path.
+
+Targets
+~~~~~~~
+
+For the ECO 3 configurations (``hn_slice_eco3`` and ``erciyes_hn_eco3``), with the levels' own limits: no start
+cell resized (``cells_resized`` 0), spares and ties between 0.5% and 2% of the level's placed cells with a function,
+setup at SS at least +40 ps at the slice and +100 ps at the top, hold at FF at least +5 ps, and power at the storm at
+most 32.05 mW at the slice and 156.0 mW for the block. The ``[frozen]`` check starts from the ECO 2 layout of each
+level and keeps the ports, pins, pin order, outline, placement, logic and clock tree; the spare flops are left out of
+the logic and clock tree checks, since they are new registers on no clock. Every spare is within 20 um of every cell
+with a function for each kind. Under coupling setup at SS and hold at FF and SS are at least 0 ps in ``func`` and
+``shift``, flat timing across the levels meets setup and hold at SS and FF in both modes, and every own check of
+release 1.3 passes on the ECO 3 netlists and layouts, the longest ``clk`` chain staying at 1,713 flops.
+
 Verification
 ------------
 
