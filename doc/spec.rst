@@ -835,18 +835,23 @@ values (the multiplexer), an inversion or a buffer to restore a slew, and one mo
    * - two-input multiplexer
      - ``AO22x1`` with an ``INVx1`` on the select (LVT), wired as one spare
      - the kit has no multiplexer cell. The inverter drives ``A2`` from the select, so ``A1`` and ``B1`` are the
-       data, ``B2`` the select, and a change connects three inputs and one output
+       data and the select goes to ``B2`` and to the inverter's input: a change connects four pins and the output
    * - inverter
      - ``INVx2`` (LVT)
-     - drives the 40 um of wire of a repair at the reach limit and back with a slew under 40 ps at SS
+     - drives the 20 um of wire back from a spare at the reach limit with a slew of 33 ps at SS
    * - buffer
      - ``BUFx2`` (LVT)
-     - the smallest buffer in use, for a slew or a hold fix on a new connection
+     - the smallest buffer in use, to restore a slew or split a load on a new connection. It is a poor hold fix,
+       since an LVT buffer adds the least delay at FF: a change that needs hold delay takes the wire's detour or
+       the RVT flop's own clock-to-output
    * - flop
      - ``SDFHx1`` (RVT)
      - the design's own flop, so a new state bit has the clock-to-output, setup and hold of its neighbours. It is
-       a scan flop: a change that uses it can also join it to the nearest chain in metal, so the design keeps
-       full scan, and its scan multiplexer gives a load enable with no extra gate
+       a scan flop, so a change that uses it can join it to the nearest chain in metal (``SI`` from the chain,
+       ``SE`` to ``scan_en``) and the design keeps full scan; a non-scan spare would leave every new state bit
+       untested. It has only ``QN``, and no reset: a bit with a load enable takes the cluster's multiplexer with
+       ``QN`` back through the inverter, and a synchronous clear one more gate, so such a bit uses most of a
+       cluster
    * - ties
      - ``TIELOx1``, ``TIEHIx1`` (RVT)
      - the low tie holds every spare input of the cluster; the high tie stands open, so that a change that uses a
@@ -863,7 +868,7 @@ lattice point in that measure. A cluster's cells stand up to about 2.5 um from i
 moves up to about 1.5 um to a free site, so 4 um is allowed for both and P = 2 (20 - 4) = 32 um.
 
 Clusters are placed in three passes. The first puts one cluster at the densest spot of each control unit, the
-10 um bin that holds most of the unit's named cells (at the slice the tracker's compare (``u_trk``), the collapse
+10 um bin that holds most of the unit's named cells, which after flat synthesis are mostly its registers (at the slice the tracker's compare (``u_trk``), the collapse
 unit (``u_clp``) and the egress choice (``u_egr``), at the top the register block (``u_csr``), the router
 (``u_router``) and the merge (``u_merge``)). The second takes the lattice points of the core that have a cell
 with a function within P/2 and no unit cluster within P/4. The third adds a cluster at each cell still beyond the
@@ -910,14 +915,23 @@ Metal-only changes
 
 A change that uses the spares may alter only signal wires and their vias: M2 to M6 and V1 to V5 at the slice, and
 M2 to M7 and V1 to V6 at the top, the layers on which the router lays signals (M1 carries only the cells' own
-pins). It may not alter a cell, its place or orientation, the fill and decap, the supply nets on any layer, the M8
-and M9 straps or the bumps. Sign-off judges this with ``[frozen]`` ``base_layers`` against release 1.5's layouts.
+pins, and the tie nets reach the spares' pins by V1). It may not alter a cell, its place or orientation, the fill
+and decap, the supply nets on any layer, the M8 and M9 straps or the bumps. Sign-off's ``[frozen]`` ``base_layers``
+against release 1.5's layouts finds any change of cell, place or fill. The supply nets and straps are judged by the
+grid and drop checks, and the change's configuration lists the signal layers above as the only ones that may
+change.
 
 A change frees a spare input by disconnecting it from the cluster's low tie and connecting it to the new net,
-uses the output by connecting it to the load, and leaves the tie in place for the inputs it does not use. In the
-database this is a change of connections only: the changed nets lose their wires and are routed again with the
-incremental global route and the detailed router on the signal layers above, every other net keeping its wires,
-and the final database, GDS and views are written as for ECO 3.
+uses the output by connecting it to the load, and leaves the tie on the inputs it does not use. In the database
+this is a change of connections only. The changed nets lose their wires and are routed again with the incremental
+global route and the detailed router on the signal layers above. No placement, fill, repair or sizing command runs,
+since each of them moves or adds cells. The router may still move wires of neighbouring nets, clock trunks
+included, so the change is timed again at SS and FF with and without coupling before its views are written.
+
+A spare flop that becomes a state bit takes its clock from a leaf net of the clock tree within reach of its cluster
+that drives fewer than 45 sinks, as ECO 1's added flops did, or from a gated leaf if its function is gated. It is
+then on the clock tree, so that change lists it under ``[frozen]`` ``except`` with its reason, and its scan link and
+data path get the same hold check as any other.
 
 Cost
 ~~~~
@@ -950,11 +964,15 @@ slices, far below what the power goals leave (slice 32.05 mW against release 1.3
 against 154.475 mW).
 
 A repair through a spare at the reach limit adds 20 um of wire from the net to the spare and 20 um back. At SS,
-with the platform's wire estimate (32.3 ohm and 0.173 fF a um), a 40 ps input slew and an RVT ``INVx1`` as the
-load, the driver's extra load costs 12 to 14 ps (an RVT ``BUFx2`` driving), the wires 3 ps, and the spare 24 ps
-(inverter) to 53 ps (multiplexer): 41 to 67 ps in all, 51 to 57 ps for the NAND, NOR, AOI, OAI and buffer. The
-slice's setup at SS has 71 ps and the top's 148 ps, so such a repair fits on every path that is not within 70 ps of
-its limit. A repair nearer the limit takes a spare closer to the path.
+with the platform's wire estimate (32.3 ohm and 0.173 fF a um), an RVT ``INVx1`` driving the net (the design's
+commonest cell) and another as the load, the driver's extra load costs 28 to 33 ps and slows the spare's input to
+70 to 80 ps, the wires add 3 ps, and the spare 31 ps (inverter) to 65 ps (multiplexer select): 67 to 100 ps in all,
+78 to 86 ps for the NAND, NOR, AOI, OAI and buffer. A repair fits on a path whose setup slack at SS exceeds that
+delay plus the goal's margin (40 ps at the slice, 100 ps at the top) and whose slack under coupling exceeds the
+delay. The slice keeps +71 ps at SS in the router's timer (+78.6 ps in sign-off) and +5.4 ps under coupling on its
+worst path, so a repair on a path near the worst one must take a spare closer than the reach limit, or restore
+the drive with the spare buffer first. How many paths of each unit have the slack for a repair at the limit is
+not counted here.
 
 Targets
 ~~~~~~~
@@ -964,8 +982,9 @@ cell resized (``cells_resized`` 0), spares and ties between 0.5% and 2% of the l
 setup at SS at least +40 ps at the slice and +100 ps at the top, hold at FF at least +5 ps, and power at the storm at
 most 32.05 mW at the slice and 156.0 mW for the block. The ``[frozen]`` check starts from the ECO 2 layout of each
 level and keeps the ports, pins, pin order, outline, placement, logic and clock tree; the spare flops are left out of
-the logic and clock tree checks, since they are new registers on no clock. Every spare is within 20 um of every cell
-with a function for each kind. Under coupling setup at SS and hold at FF and SS are at least 0 ps in ``func`` and
+the logic and clock tree checks, since they are new registers on no clock. Sign-off's ``cells_added`` leaves out
+what ``except`` names, so it counts the spares and ties without the flops. Every cell with a function lies within 20 um of a spare
+of each kind. Under coupling setup at SS and hold at FF and SS are at least 0 ps in ``func`` and
 ``shift``, flat timing across the levels meets setup and hold at SS and FF in both modes, and every own check of
 release 1.3 passes on the ECO 3 netlists and layouts, the longest ``clk`` chain staying at 1,713 flops.
 

@@ -425,7 +425,9 @@ def trace_chains(design, masters, chains, slices):
                     return found
         return None
 
-    scan_flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")}
+    # ECO 3's spare flops stand off the chains, their scan input, enable and clock tied low (make spare-check)
+    scan_flops = {name for name, component in design["components"].items()
+                  if component["master"].startswith("SDF") and not re.fullmatch(r"spare_\d+_flop", name)}
     seen = set()
     lengths = {}
     lanes = {}

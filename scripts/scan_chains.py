@@ -12,6 +12,7 @@ import sys
 import netlist
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
+SPARE_FLOP = re.compile(r"(^|\.)spare_\d+_flop$")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -118,8 +119,13 @@ def main():
         lines.append(f"{index} {count} {inversions} {flops[-1]} {flops[0]}")
         print(f"scan_chains: chain {index}, {count} flops, {inversions} inversions")
 
+    # The ECO 3 spare flops stand off the chains by design, with scan input, enable and clock tied low; the spare
+    # check judges their ties.
     every = tracer.all_flops(arguments.top)
-    orphans = [flop for flop in every if flop not in seen]
+    spares = [flop for flop in every if flop not in seen and SPARE_FLOP.search(flop)]
+    orphans = [flop for flop in every if flop not in seen and not SPARE_FLOP.search(flop)]
+    if spares:
+        print(f"scan_chains: {len(spares)} spare flops off the chains")
     if orphans:
         problems.append(f"{len(orphans)} scan flops lie on no chain, first {orphans[0]}")
     print(f"scan_chains: {len(seen)} of {len(every)} scan flops on {len(lines)} chains")

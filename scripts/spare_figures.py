@@ -159,30 +159,42 @@ def main():
         print(f"{kind:<11} {cell:<21} {area:8.4f}  {leak['SS']:10.1f}  {leak['TT']:10.1f}")
     print(f"cluster     {len(CLUSTER)} cells              {total['area']:8.4f}  {total['SS']:10.1f}  {total['TT']:10.1f}")
 
-    # A repair that puts a spare into a net: the driver gains a wire of the reach and the spare's input, the spare
-    # drives a wire of the reach back to the load (an RVT INVx1 input). Wires are Elmore RC.
+    # A repair that puts a spare into a net: the driver (an RVT INVx1, the design's commonest cell) gains a wire of
+    # the reach and the spare's input, and the spare drives a wire of the reach back to the load (an RVT INVx1
+    # input). The spare's input slew is the driver's at that load; wires are Elmore RC.
     ss = corners["SS"]
     wire_r = args.wire_r * args.reach / 1000.0
     wire_c = args.wire_c * args.reach
     load = capacitance(ss["INVx1_ASAP7_75t_R"], "A")
-    driver = ss["BUFx2_ASAP7_75t_R"]
+    driver = ss["INVx1_ASAP7_75t_R"]
     print(f"\nrepair at SS: {args.reach:.0f} um there and back, wire {wire_r * 1000:.0f} ohm and {wire_c:.2f} fF each way,"
-          f" {args.slew:.0f} ps at the spare's input, load {load:.3f} fF")
-    print("kind   driver_extra_ps  wire_in_ps  cell_ps  wire_out_ps  total_ps")
+          f" driver and load an RVT INVx1 ({load:.3f} fF), {args.slew:.0f} ps into the driver")
+    print("kind        driver_extra_ps  slew_in_ps  wire_in_ps  cell_ps  wire_out_ps  total_ps")
+    base, _ = arcs(driver, "Y", args.slew, load)
     for kind, cell, tied in CLUSTER:
         if kind in ("flop", "mux_select", "tie_high", "tie_low"):
             continue
         body = ss[cell]
-        output = "Y"
         inputs = tied.split() if kind != "mux" else ["A1", "B1"]
         spare_in = max(capacitance(body, pin) for pin in inputs)
-        base, _ = arcs(driver, "Y", args.slew, load)
-        loaded, _ = arcs(driver, "Y", args.slew, load + wire_c + spare_in)
-        delay, _ = arcs(body, output, args.slew, wire_c + load)
+        loaded, slew_in = arcs(driver, "Y", args.slew, load + wire_c + spare_in)
+        delay, _ = arcs(body, "Y", slew_in, wire_c + load)
         wire_in = wire_r * (wire_c / 2 + spare_in)
         wire_out = wire_r * (wire_c / 2 + load)
         extra = loaded - base
-        print(f"{kind:<6} {extra:15.1f}  {wire_in:10.1f}  {delay:7.1f}  {wire_out:11.1f}  {extra + wire_in + delay + wire_out:8.1f}")
+        total = extra + wire_in + delay + wire_out
+        print(f"{kind:<11} {extra:15.1f}  {slew_in:10.1f}  {wire_in:10.1f}  {delay:7.1f}  {wire_out:11.1f}  {total:8.1f}")
+        if kind == "mux":
+            # a late select passes the select inverter, which drives A2, ahead of the AO22
+            select = ss["INVx1_ASAP7_75t_L"]
+            select_in = max(capacitance(select, "A"), capacitance(body, "B2"))
+            loaded, slew_in = arcs(driver, "Y", args.slew, load + wire_c + capacitance(select, "A") + capacitance(body, "B2"))
+            inverter, inverter_slew = arcs(select, "Y", slew_in, capacitance(body, "A2"))
+            delay, _ = arcs(body, "Y", inverter_slew, wire_c + load)
+            wire_in = wire_r * (wire_c / 2 + select_in)
+            total = loaded - base + wire_in + inverter + delay + wire_out
+            print(f"{'mux select':<11} {loaded - base:15.1f}  {slew_in:10.1f}  {wire_in:10.1f}  {inverter + delay:7.1f}  "
+                  f"{wire_out:11.1f}  {total:8.1f}")
 
 
 if __name__ == "__main__":

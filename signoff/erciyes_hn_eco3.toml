@@ -7,8 +7,8 @@ patience = 2
 [vars]
 workload = "test=storm"
 
-# ECO 2 on ECO 1's routed top: ECO 1's patched RTL and bench (eco/, applied under build/) and its resynthesized
-# netlist, and the ECO 2 stage's final layout
+# ECO 3 on the ECO 2 top of release 1.3: ECO 1's patched RTL and bench (eco/, applied under build/) and its resynthesized
+# netlist, and the ECO 3 stage's final layout
 [files]
 synth = "build/erciyes_hn_eco1/synth/erciyes_hn.v"
 def = "build/erciyes_hn_eco3/final/erciyes_hn.def"

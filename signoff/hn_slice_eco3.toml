@@ -1,8 +1,8 @@
 include = "signoff/hn_slice_eco3.limits.toml"
 design = "designs/hn_slice.json"
 
-# ECO 2 on release 1.1's routed slice: the RTL and its synthesized netlist are the release's, the layout is the
-# ECO stage's (specification, ECO 2)
+# ECO 3 on the ECO 2 slice of release 1.3: the RTL and its synthesized netlist are the release's, the layout is the
+# ECO 3 stage's final layout (specification, ECO 3)
 [files]
 synth = "build/hn_slice/synth/hn_slice.v"
 def = "build/hn_slice_eco3/final/hn_slice.def"
