@@ -12,7 +12,7 @@ import sys
 import netlist
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_")
-SPARE_FLOP = re.compile(r"(^|\.)spare_\d+_flop$")
+SPARE_FLOP = re.compile(r"(^|[./])spare_\d+_flop$")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
