@@ -30,10 +30,12 @@ CLUSTER_ROWS = [
      ("nor2", "NOR2x1_ASAP7_75t_L", ["A", "B"]),
      ("inv", "INVx2_ASAP7_75t_L", ["A"]),
      ("buf", "BUFx2_ASAP7_75t_L", ["A"]),
+     ("delay", "HB2xp67_ASAP7_75t_R", ["A"]),
      ("tie_high", "TIEHIx1_ASAP7_75t_R", [])],
 ]
 WIDTHS = {"SDFHx1": 1350, "AO22x1": 486, "INVx1": 162, "AOI21x1": 432, "TIELOx1": 162, "OAI21x1": 432,
-          "NAND2x1": 324, "NOR2x1": 324, "INVx2": 216, "BUFx2": 270, "TIEHIx1": 162}
+          "NAND2x1": 324, "NOR2x1": 324, "INVx2": 216, "BUFx2": 270, "HB2xp67": 270,
+          "TIEHIx1": 162}
 
 
 def snap_x(um):

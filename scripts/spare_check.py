@@ -23,10 +23,11 @@ CLUSTER = {
     "nor2": "NOR2x1",
     "inv": "INVx2",
     "buf": "BUFx2",
+    "delay": "HB2xp67",
     "tie_high": "TIEHIx1",
     "tie_low": "TIELOx1",
 }
-REACH_KINDS = ["flop", "mux", "aoi21", "oai21", "nand2", "nor2", "inv", "buf"]
+REACH_KINDS = ["flop", "mux", "aoi21", "oai21", "nand2", "nor2", "inv", "buf", "delay"]
 FLOP_TIED = ["CLK", "SE", "SI"]
 SPARE_NAME = re.compile(r"spare_(\d{2,})_(\w+)$")
 VT_SUFFIX = re.compile(r"(.+)_ASAP7_75t_(?:R|L|SL)$")

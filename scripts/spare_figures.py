@@ -20,6 +20,7 @@ CLUSTER = [
     ("nor2", "NOR2x1_ASAP7_75t_L", "A B"),
     ("inv", "INVx2_ASAP7_75t_L", "A"),
     ("buf", "BUFx2_ASAP7_75t_L", "A"),
+    ("delay", "HB2xp67_ASAP7_75t_R", "A"),
     ("tie_high", "TIEHIx1_ASAP7_75t_R", ""),
     ("tie_low", "TIELOx1_ASAP7_75t_R", ""),
 ]
@@ -172,7 +173,7 @@ def main():
     print("kind        driver_extra_ps  slew_in_ps  wire_in_ps  cell_ps  wire_out_ps  total_ps")
     base, _ = arcs(driver, "Y", args.slew, load)
     for kind, cell, tied in CLUSTER:
-        if kind in ("flop", "mux_select", "tie_high", "tie_low"):
+        if kind in ("flop", "mux_select", "delay", "tie_high", "tie_low"):
             continue
         body = ss[cell]
         inputs = tied.split() if kind != "mux" else ["A1", "B1"]

@@ -14,12 +14,13 @@ set ::spare_cluster {
   nor2       NOR2x1_ASAP7_75t_L  {A B}
   inv        INVx2_ASAP7_75t_L   {A}
   buf        BUFx2_ASAP7_75t_L   {A}
+  delay      HB2xp67_ASAP7_75t_R {A}
   tie_high   TIEHIx1_ASAP7_75t_R {}
   tie_low    TIELOx1_ASAP7_75t_R {}
 }
 
 # kinds whose reach is measured; the select inverter and the ties serve their cluster
-set ::spare_kinds {flop mux aoi21 oai21 nand2 nor2 inv buf}
+set ::spare_kinds {flop mux aoi21 oai21 nand2 nor2 inv buf delay}
 
 proc eco3::is_function {inst} {
   set master [$inst getMaster]
