@@ -553,3 +553,100 @@ the grade's first full build of both levels, whose figures are in run record 850
      - The route stage counts the router's violations (0 at both levels in the grade's build), and the ECO stage
        clears any that remain before the final stage.
      - route stage summary; final stage's router check; sign-off drc
+
+ECO 3 plan review
+-----------------
+
+The plan of ECO 3 (specification, section ECO 3) was read beside the requirements, the rest of the specification,
+the ECO 2 and ECO 3 scripts and the ECO 3 sign-off configurations by a reviewer who had not written it. The reviewer
+ran the floorplan check and the figures script on the first ECO 3 build, and nothing else. The plan and the scripts
+were then changed as below before release 1.5 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S-1
+     - The floorplan check and the scan-shift check count every ``SDF`` cell as a scan flop and fail on any that is
+       on no chain, so both fail on the spare flops, which are off the chains by design.
+     - high
+     - Done. Both checks leave out the cells named ``spare_NN_flop`` (also inside a slice instance) and report
+       how many, and the spare check proves their clock, scan enable and scan input tied.
+     - ``make check-floorplan-erciyes_hn_eco3``, scan shift in ``make netlist-checks``, ``make spare-check``,
+       all in ``make signoff``
+   * - S-2
+     - The flop's reason claimed a load enable from its scan multiplexer with no extra gate and a place on a chain
+       at once, though ``SDFHx1`` has only ``QN`` and an enable frees ``SE`` from ``scan_en``. Nothing said where
+       a spare flop takes its clock.
+     - high
+     - Done. The flop is a scan flop so that a change can join it to a chain. An enable takes the multiplexer and
+       its inverter, and a clear one more gate. Its clock comes from a leaf with fewer than 45 sinks, or a gated
+       leaf, and the change lists it under ``except`` and checks its hold.
+     - specification, section ECO 3
+   * - S-3
+     - The repair delay was set against the router timer's worst slack (+71 ps), not against sign-off's goal
+       margin or the slack under coupling (+5.4 ps at the slice), so "fits on most paths" was not shown.
+     - high
+     - Done in the plan. A repair fits where the path's slack exceeds its delay plus the goal's margin, and its
+       coupled slack exceeds the delay. The number of paths of each unit with that slack was not counted.
+     - specification, section ECO 3; ``make xtalk-eco3``
+   * - S-4
+     - The repair delay assumed an RVT ``BUFx2`` driving the net, while most drivers are x1, and left out the
+       slower slew into the spare and the multiplexer's select inverter.
+     - medium
+     - Done. The figures take an RVT ``INVx1`` driver, its loaded slew into the spare and the select path: 67 to
+       100 ps at SS, against 41 to 67 ps before.
+     - ``scripts/spare_figures.py``
+   * - S-5
+     - ``base_layers`` judges cells, places and fill only, and the metal-only method routed as ECO 3 does, whose
+       fill step would change the fill. The router can also move wires of nets the change did not touch.
+     - medium
+     - Done in the plan. The metal-only change runs no placement, fill, repair or sizing command, lists its
+       signal layers in its configuration, leaves supply to the grid and drop checks, and is timed again with and
+       without coupling.
+     - the metal-only change's own sign-off (not part of this release)
+   * - S-6
+     - The only sign-off report of the slice was older than its layout and failed ``frozen`` on the added spare
+       flops, and the configurations' comments named ECO 2.
+     - medium
+     - Done. The configurations list ``spare_*_flop`` under ``[frozen]`` ``except`` with the reason, and name
+       ECO 3. Both levels are signed off whole on the final layouts.
+     - whole sign-off of both levels in ``make signoff``; release runs (run record Release 1.5)
+   * - S-7
+     - Seven of the slice's clusters stand in the bank channel between the owner banks, though the plan keeps
+       spares out of channels, and the spare check has no channel check.
+     - medium
+     - Kept. The bank channel holds rows and the bank multiplexers, and its cells are more than 20 um from any
+       row outside it, so the reach needs spares there. The rowless channels and the top's north-south channel
+       have no rows, so no spare can stand in them, and the halo check keeps 2 um from every macro.
+     - ``make spare-check`` (reach, halo); sign-off placement
+   * - S-8
+     - The buffer, LVT, gives the least delay at FF of any cell, so a hold fix of a few tens of picoseconds had no
+       fitting spare, while hold at FF under coupling is +2.3 ps at both levels.
+     - low
+     - Done. Each cluster gains an RVT ``HB2xp67`` delay cell (22 to 25 ps at FF).
+     - ``make spare-check`` (reach of the delay kind)
+   * - S-9
+     - The targets said that every spare lies within 20 um of every cell, and the multiplexer was said to need
+       three inputs, not four pins with the select on ``B2`` and on its inverter.
+     - low
+     - Done. Both are corrected in the plan.
+     - specification, section ECO 3
+   * - S-10
+     - The units' densest spots are those of their named cells, which after flat synthesis are mostly registers,
+       and a lattice point skipped beside a unit cluster left two cells for the reach pass.
+     - low
+     - Kept, and the plan says so. The reach pass covers every cell that the first two passes leave beyond 20 um.
+     - ``make spare-check`` (reach)
+   * - S-11
+     - The spare check repeats sign-off's ``cells_added`` goal and its placement checks, and its bad cases test a
+       script of the project's own.
+     - low
+     - Kept. The share and halo lines stand beside sign-off's as the plan's own figures, and every check that the
+       project writes must be seen to fail on a bad input.
+     - ``make check-spare-rejects`` in CI

@@ -616,26 +616,26 @@ made in metal alone (specification, section ECO 3). They were placed into the fi
 without moving a cell, so every other figure of release 1.3 holds, and the abstracts of both levels are unchanged.
 
 Each cluster holds a two-input NAND and NOR, an AOI21 and an OAI21, an inverter and a buffer (LVT, drive x1 or x2),
-a two-input multiplexer built from an AO22 and a select inverter, a scan flop (``SDFHx1``, RVT), and a low and a
-high tie. The slice has 32 clusters (352 cells) and the top 41 (451 cells),
-1.26% and 1.68% of each level's cells with a function, so the block holds 1,859 spare cells with
-its four slices. They lie on a 32 um checkerboard over the standard-cell rows, with extra clusters at the densest
-spot of the tracker, the collapse unit, the egress choice, the register block, the router and the merge, and beside
-the memories. Every cell with a function has a spare of each kind within 20 um of wire run (worst 19.74 um at
-the slice and 19.06 um at the top, ``make spare-check``). The pictures of the run record ECO 3 frame every
-cluster.
+a two-input multiplexer built from an AO22 and a select inverter, a delay cell for hold fixes (``HB2xp67``, RVT), a
+scan flop (``SDFHx1``, RVT), and a low and a high tie. The slice has 32 clusters (384 cells) and the top 41 (492
+cells), 1.38% and 1.84% of each level's cells with a function, so the block holds 2,028 spare cells with its four
+slices. They lie on a 32 um checkerboard over the standard-cell rows, with extra clusters at the densest spot of the
+tracker, the collapse unit, the egress choice, the register block, the router and the merge, and beside the
+memories. Every cell with a function has a spare of each kind within 20 um of wire run (worst 19.74 um at the slice
+and 19.06 um at the top, ``make spare-check``). The pictures of the run record ECO 3 frame every cluster.
 
 Every spare input is held by its cluster's low tie (``spare_NN_low``), and every output is open. The flops' clock,
 data, scan enable and scan input are tied low, so they never toggle, and they are on no clock tree and no scan
-chain. The spares are set don't-touch in the databases. They switch nothing, and their leakage adds
-1.2 uW to the block at the storm.
+chain. The spares are set don't-touch in the databases. They switch nothing, and their leakage adds 1.2 uW to the
+block at the storm.
 
 A metal-only change connects the spares it needs to the changed nets, disconnects those inputs from their tie and
-routes the changed nets again. It may alter signal wires and vias only, M2 to M6 and V1 to V5 in the slice and M2 to
-M7 and V1 to V6 at the top. The cells and their places, fill and decap, the supply nets, the M8 and M9 straps and
-the bumps stay. A change inside the slice changes all four instances, and its views must be written again for the
-top. A repair through a spare at the reach limit costs about 41 to 67 ps at SS, which the slice's +71 ps and the
-top's +148 ps of setup at SS leave room for on most paths.
+routes the changed nets again, with no placement, fill or sizing step. It may alter signal wires and vias only, M2
+to M6 and V1 to V5 in the slice and M2 to M7 and V1 to V6 at the top. The cells and their places, fill and decap,
+the supply nets, the M8 and M9 straps and the bumps stay. A change inside the slice changes all four instances, and
+its views must be written again for the top. A spare flop that becomes a state bit takes its clock from a nearby leaf
+of the clock tree. A repair through a spare at the reach limit costs 67 to 100 ps at SS behind a weak driver
+(specification, section ECO 3), so a fix near a critical path takes a spare closer than the limit.
 
 Known limits
 ------------

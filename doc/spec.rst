@@ -817,7 +817,8 @@ Spare cells
 
 The spares stand in clusters, each with one cell of every kind and its own ties. The kinds are those that a fix of
 this design's control logic most often needs: a changed condition (NAND, NOR, AOI, OAI), a select between two
-values (the multiplexer), an inversion or a buffer to restore a slew, and one more state bit (the flop).
+values (the multiplexer), an inversion or a buffer to restore a slew, a delay for a hold fix, and one more state bit
+(the flop).
 
 .. list-table::
    :header-rows: 1
@@ -843,7 +844,11 @@ values (the multiplexer), an inversion or a buffer to restore a slew, and one mo
      - ``BUFx2`` (LVT)
      - the smallest buffer in use, to restore a slew or split a load on a new connection. It is a poor hold fix,
        since an LVT buffer adds the least delay at FF: a change that needs hold delay takes the wire's detour or
-       the RVT flop's own clock-to-output
+       the delay cell
+   * - delay cell
+     - ``HB2xp67`` (RVT)
+     - the kit's hold cell, as hold repair used it: 22 to 25 ps at FF with a short load, where the LVT buffer
+       gives about half that
    * - flop
      - ``SDFHx1`` (RVT)
      - the design's own flop, so a new state bit has the clock-to-output, setup and hold of its neighbours. It is
@@ -861,7 +866,7 @@ The gates are LVT because a fix lands on a path that already meets its target an
 an LVT gate is about a quarter faster than RVT at SS, and the cluster's leakage is negligible either way. No spare
 is SLVT, which keeps the SLVT share as it is.
 
-A cluster holds 11 cells (the multiplexer's two counted apart) in 1.166 um2 and 4.32 um of row. The reach target
+A cluster holds 12 cells (the multiplexer's two counted apart) in 1.239 um2 and 4.59 um of row. The reach target
 is 20 um: every placed cell with a function lies within 20 um of a spare of every kind, measured as wire runs
 (Manhattan distance between cell centres). A checkerboard lattice of pitch P puts every point within P/2 of a
 lattice point in that measure. A cluster's cells stand up to about 2.5 um from its first cell, and the first cell
@@ -891,19 +896,19 @@ sides are 42 um tall), so its rows take spares like any other.
      - 32 (3, 23, 6)
      - 41 (3, 34, 4)
    * - cells added (spares and ties)
-     - 352 (1.26%)
-     - 451 (1.68%)
+     - 384 (1.38%)
+     - 492 (1.84%)
    * - target for cells added
      - 140 to 557 (0.5% to 2%)
      - 134 to 535 (0.5% to 2%)
    * - area added
-     - 37.3 um2
-     - 47.8 um2
+     - 39.7 um2
+     - 50.8 um2
 
 Ties and isolation
 ~~~~~~~~~~~~~~~~~~
 
-Every input of a cluster's spares is on the cluster's low tie (net ``spare_NN_low``): 20 pins, the multiplexer's
+Every input of a cluster's spares is on the cluster's low tie (net ``spare_NN_low``): 21 pins, the multiplexer's
 ``A2`` aside, which its select inverter drives. Every output is open. The flop's clock, data, scan enable and scan
 input are tied low, so it never toggles. It has no reset pin (no ASAP7 scan flop has one) and holds whatever state
 it powers up in. No spare is on the clock tree, on a scan chain or behind a clock gate, and every spare is set
@@ -947,19 +952,19 @@ multiplexer's ``A2`` high.
      - slice
      - top
    * - area
-     - 1.166 um2
-     - 37.3 um2, 0.84% of the standard cells
-     - 47.8 um2
+     - 1.239 um2
+     - 39.7 um2, 0.90% of the standard cells
+     - 50.8 um2, 0.94% of the standard cells
    * - leakage at SS
-     - 59.3 nW
-     - 1.90 uW
-     - 2.43 uW
+     - 60.0 nW
+     - 1.92 uW
+     - 2.46 uW
    * - leakage at TT (the storm's corner)
-     - 7.17 nW
+     - 7.21 nW
      - 0.23 uW
-     - 0.29 uW
+     - 0.30 uW
 
-The spares switch nothing, so their power at the storm is their leakage: the block gains 1.21 uW with four
+The spares switch nothing, so their power at the storm is their leakage: the block gains 1.22 uW with four
 slices, far below what the power goals leave (slice 32.05 mW against release 1.3's 31.729 mW, block 156.0 mW
 against 154.475 mW).
 
