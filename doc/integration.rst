@@ -8,7 +8,10 @@ tested through its scan chains and its TAP. This document gives what the die's f
 sequence and test program must provide. The ports, messages and registers are specified in the interface document
 (Erciyes-HN interface) and the design in the specification (Erciyes-HN specification).
 
-The block that these notes describe is release 1.3: release 1.2 with ECO 2 at both levels, a timing ECO that
+The block that these notes describe is release 1.5: release 1.3 with spare cells placed into the fill of both
+levels (ECO 3, section Spare cells), which moved no cell and changed no pin or abstract. Its sign-off slacks are within
+3 ps of release 1.3's and its power within 0.01 mW (run record Release 1.5), so the figures below, release 1.3's,
+stand for it, and the spares' own figures are in section Spare cells. Release 1.3 is release 1.2 with ECO 2 at both levels, a timing ECO that
 resizes cells and adds delay cells on the routed databases so that both levels meet setup and hold under the
 router's coupling-aware timer, and that leaves the ports, pins, outline, supply, clock tree, scan chains and the
 place of every earlier cell as they were (run record ECO 2). Release 1.2 is release 1.1 with ECO 1 at the top,
@@ -16,7 +19,7 @@ which adds the ``PARITY_COUNT`` register and version 2 in ``ID`` (run record ECO
 drop, cells and scan are release 1.3's, from the release 1.3 build (run record Release 1.3). The figures of the
 outline, pins, grid, clock tree, hold buffers and cells by kind are those of the release 1.1 layout, which ECO 1 and
 ECO 2 keep, and are named as such. Each figure names the run or file that gave it. The README gives the commits of
-releases 1.3, 1.2 and 1.1, and release 1.0 is commit 8ebf3bd. "Sign-off, slice" and "sign-off, top" are the whole
+releases 1.5 to 1.1, and release 1.0 is commit 8ebf3bd. "Sign-off, slice" and "sign-off, top" are the whole
 sign-off runs of the release 1.3 build (``signoff run signoff/LEVEL_eco2.toml --record``), and "sign-off, one-slice
 storm" is the top's power and drop run on the ``onestorm`` workload that ``make signoff`` adds. "Flow, slice" and
 "flow, top" are the reports of the flow's final stage (``build/LEVEL/final/reports/summary.txt``) of release 1.1's

@@ -1,9 +1,69 @@
 Release notes
 =============
 
-Erciyes-HN has been released five times. Release 1.3 is the 800 MHz product, and release 1.4 is the 850 MHz grade of
-the same block with the same abstract. Every release still builds, and ``make`` rebuilds release 1.1's slice and
-release 1.2's top unchanged as the starts of ECO 2. The RTL was frozen at commit 70aeb7f.
+Erciyes-HN has been released six times. Release 1.5 is the 800 MHz product, release 1.3 with spare cells, and
+release 1.4 is the 850 MHz grade of the same block with the same abstract. Every release still builds. ``make``
+rebuilds release 1.1's slice and release 1.2's top unchanged as the starts of ECO 2, and release 1.3's layouts
+unchanged as the starts of ECO 3. The RTL was frozen at commit 70aeb7f.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 4f97654. The commits after it change only the documents, the README, the tools README and
+``runs/``, none of which changes a built file. It is release 1.3 with ECO 3 at both levels, a placement ECO that puts
+clusters of spare cells into the fill of the routed layouts, so that a later change of function can be made in metal
+alone (specification, section ECO 3; run record ECO 3). It added 384 cells at the slice and 492 at the top, moved,
+removed or resized no cell, and left release 1.3's pins, outlines and abstracts as they were.
+
+``make`` now builds through ECO 3, and ``make signoff`` and ``make handoff`` take the ECO 3 layouts. ``make
+spare-check`` checks the spares' ties and their reach, and ``make xtalk-eco3`` runs the coupling-aware estimate on
+both ECO 3 layouts. On a clean clone, ``make`` and ``make signoff`` passed every step, and ``signoff run --release``
+then gave SIGNOFF PASS at ``hn_slice_eco3`` and ``erciyes_hn_eco3`` (run record Release 1.5).
+
+.. list-table:: ECO 3 (release 1.5) against release 1.3, sign-off and own checks of each release build
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - target of ECO 3
+     - release 1.5
+   * - spare cells and ties, share of the cells with a function
+     -
+     - 0.5% to 2% at each level
+     - slice 384 (1.38%), top 492 (1.84%)
+   * - reach of a spare of each kind, worst
+     -
+     - at most 20 um
+     - slice 19.74 um, top 19.06 um
+   * - start cells moved, removed, resized
+     -
+     - none
+     - none
+   * - setup at SS, sign-off
+     - slice +75.8 ps, top +146.4 ps
+     - at least +40 ps and +100 ps
+     - slice +78.5 ps, top +145.2 ps
+   * - hold at FF, sign-off
+     - slice +10.8 ps, top +10.0 ps
+     - at least +5 ps
+     - slice +11.0 ps, top +10.0 ps
+   * - setup at SS with coupling, ``func``
+     - slice +6.0 ps, top +13.3 ps
+     - at least 0 ps
+     - slice +5.5 ps, top +13.3 ps
+   * - hold at FF with coupling
+     - slice +2.3 ps, top +2.3 ps
+     - at least 0 ps
+     - slice +2.3 ps, top +2.3 ps
+   * - power at the storm
+     - slice 31.729 mW, block 154.475 mW
+     - at most 32.05 mW and 156.0 mW
+     - slice 31.729 mW, block 154.477 mW
+   * - static drop, slice and top
+     - 0.365%, 1.035%
+     - 0.6%, 1.8%
+     - 0.365%, 1.035%
+
 
 Release 1.4
 -----------
@@ -121,8 +181,8 @@ constraints (run record 850 MHz grade).
 Release 1.3
 -----------
 
-Release 1.3 is commit d8c3863, whose build inputs are those of commit e433114. It stays the 800 MHz grade, and
-``make``, ``make signoff`` and ``make handoff`` without a grade still build it, sign it off and hand it off. The
+Release 1.3 is commit d8c3863, whose build inputs are those of commit e433114. ``make`` still builds its layouts
+unchanged as the starts of ECO 3, and release 1.5 replaced it as the 800 MHz product. The
 commits after e433114 change only the README, ``runs/``, the documents and the arguments of one ``make signoff``
 step, none of which changes a built file.
 

@@ -369,3 +369,22 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - 0 (global route ended one track over the capacity cuts on edges with free tracks)
      - 0
      - slice 4,454.0, top 5,546.1
+   * - ECO 3
+     - slice, top after ECO 2
+     - spare clusters placed into the fill, new nets routed, final stage; slice 384 and top 492 cells added, none
+       moved or resized
+     - 0 (slice +78.5, top +145.2; with coupling +5.5, +13.3)
+     - 0
+     - +11.0, +10.0 (FF); with coupling +2.3, +2.3
+     - 0
+     - 0
+     - slice 4,460.9, top 5,452.7
+   * - Release 1.5
+     - slice, top after ECO 3
+     - clean clone's ``make`` and ``make signoff``, every step passed; release runs, SIGNOFF PASS
+     - 0 (slice +78.5, top +145.2; with coupling +5.5, +13.3)
+     - 0
+     - +11.0, +10.0 (FF); with coupling +2.3, +2.3
+     - 0
+     - 0
+     - slice 4,460.9, top 5,452.7
