@@ -9,8 +9,9 @@ unchanged as the starts of ECO 3. The RTL was frozen at commit 70aeb7f.
 Release 1.5
 -----------
 
-Release 1.5 is commit 4f97654. The commits after it change only the documents, the README, the tools README and
-``runs/``, none of which changes a built file. It is release 1.3 with ECO 3 at both levels, a placement ECO that puts
+Release 1.5 is commit 24825d2, whose build inputs are those of commit 4f97654. The commits after 4f97654 change
+only the documents, the README, the tools README, ``runs/`` and the sign-off record rows, none of which changes a
+built file. It is release 1.3 with ECO 3 at both levels, a placement ECO that puts
 clusters of spare cells into the fill of the routed layouts, so that a later change of function can be made in metal
 alone (specification, section ECO 3; run record ECO 3). It added 384 cells at the slice and 492 at the top, moved,
 removed or resized no cell, and left release 1.3's pins, outlines and abstracts as they were.

@@ -3,8 +3,10 @@ Release 1.5
 
 Release 1.5 is the 800 MHz product with spare cells: release 1.3's routed layouts of both levels with ECO 3, which
 places clusters of spare cells and ties into their fill (specification, section ECO 3; run record ECO 3). Release
-1.5 is commit 4f97654. The commits after it change the documents, the README, the tools README and ``runs/``, none
-of which changes a built file. ``make``, ``make signoff`` and ``make handoff`` now build, sign off and hand off the
+1.5 is commit 24825d2, whose build inputs are those of commit 4f97654, the commit that was built and signed off on a
+clean clone. The commits after 4f97654 change the documents, the README, the tools README, ``runs/`` and the rows
+that ``--record`` wrote on that build into ``runs/signoff.csv`` (committed in 24825d2), none of which changes a built
+file. ``make``, ``make signoff`` and ``make handoff`` now build, sign off and hand off the
 ECO 3 layouts. Release 1.4 (235e6c1) stays the 850 MHz grade, and ``make GRADE=850`` still builds it unchanged.
 
 Build

@@ -18,7 +18,7 @@ release 1.3's byte for byte, so the die takes either (integration notes, section
 
 | release | commit | what changed | run record |
 |---|---|---|---|
-| 1.5 | 4f97654 | ECO 3 at both levels, spare cells for metal-only changes | [Release 1.5](runs/release15.rst), [ECO 3](runs/eco3.rst) |
+| 1.5 | 24825d2 (build inputs of 4f97654) | ECO 3 at both levels, spare cells for metal-only changes | [Release 1.5](runs/release15.rst), [ECO 3](runs/eco3.rst) |
 | 1.4 | 235e6c1 (build inputs of 73f3716) | the 850 MHz grade, a new layout with `clk` at 1.176 ns | [Release 1.4](runs/release14.rst), [850 MHz grade](runs/grade850.rst) |
 | 1.3 | d8c3863 (build inputs of e433114) | ECO 2 at both levels, a timing ECO for setup and hold under coupling | [Release 1.3](runs/release13.rst), [ECO 2](runs/eco2.rst) |
 | 1.2 | 8ed7f02 | ECO 1 at the top, a `PARITY_COUNT` register and version 2 in `ID` | [Release 1.2](runs/release12.rst), [ECO 1](runs/eco1.rst) |
