@@ -188,3 +188,37 @@ from release 1.3's measurement above, and its checks ran faster one by one (the 
 1,250 s, the slice's 183 s against 464 s), so the two totals measure the machines as well as the lanes: the lanes'
 own gain is that the ECO 1 function check no longer queues behind the slice's checks, and the run now ends with the
 top's function check, which is as soon as it can end with that check on 7 cores.
+
+Release 1.5
+-----------
+
+CI gained two checks for ECO 3: ``ci-lock-eco3``, the lock of both ECO 3 configurations, and ``ci-spare-rejects``,
+the spare check on its good case and on each of its bad inputs. Both take seconds and run in the second and third
+lanes. ``.ci/run`` also installs NumPy where it is missing, for the spare check.
+
+On a clean clone of 42c5ea6, with ``CI=true``, an empty ``HOME`` and nothing else running on the machine's 15 cores,
+``.ci/run`` passed 15 of 15 checks in 1,098 s with the package install::
+
+   ci-function-hn_slice             pass    217s
+   ci-lock-eco2                     pass      3s
+   ci-lock-850                      pass      2s
+   ci-lock-eco3                     pass      3s
+   ci-spare-rejects                 pass      4s
+   ci-place-hn_slice                pass     20s
+   ci-early-erciyes_hn              pass     68s
+   ci-floorplan-hn_slice            pass      3s
+   ci-floorplan-rejects             pass      2s
+   ci-early-erciyes_hn_850          pass     69s
+   ci-function-erciyes_hn_eco1      pass    466s
+   ci-equivalence-hn_slice          pass     22s
+   ci-early-hn_slice_850            pass    107s
+   ci-early-hn_slice                pass     89s
+   ci-function-erciyes_hn           pass   1091s
+   checks ended after 1092 s
+   ci: 15 passed, 0 failed
+
+That is 18.3 minutes, within the aim of 20. The top's function check still sets the time, and the two new checks
+add 7 s to the other lanes, which ended long before it. The one-minute load, sampled every 10 s, had a median of 6.8
+and a maximum of 8.1. The top's function check took 1,091 s against release 1.4's 985 s on this machine kind, with
+the same checks; the difference lies in that check alone, whose bench and mutants did not change, and was not
+traced further.
