@@ -681,6 +681,10 @@ Known limits
 - The pending list of sign-off (``signoff/pending``) holds one row of the project's own, the slice's power miss
   at the storm (``release_1_1_slice_power_mw``; release 1.1 named it ``release-1.1:slice_power_mw``). No check of either level is left open there, and no row starts
   with ``tool:``.
+- No change has been made with the spare cells yet, so the metal-only method of section Spare cells is untried. A
+  repair through a spare at the reach limit costs 67 to 100 ps at SS behind a weak driver, and how many paths of
+  each unit have that slack left, with and without coupling, has not been counted. The spare flops power up in an
+  unknown state, which nothing reads.
 - The 850 MHz grade's layouts (release 1.4) hold no spare cells: a change of function in that grade needs new base
   layers at both levels. Only the 800 MHz product of release 1.5 has them (section Spare cells).
 - The memories have no layout in the kit, so both GDS files hold them as empty cells, to be replaced by their own
