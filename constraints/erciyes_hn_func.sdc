@@ -90,7 +90,7 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # register acknowledge synchronizer and held read data take any hold time
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-# memory test start crosses by a toggle synchronizer
+# memory test start: a request level held until the clk side's seen level returns, two-flop synchronizer each way
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk]
 # memory test start synchronizer takes any hold time
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]
