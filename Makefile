@@ -17,47 +17,46 @@ endef
 -include $(filter-out tools/grade.mk,$(wildcard tools/*.mk))
 -include model/model.mk
 -include flow/flow.mk
--include eco/eco.mk
--include eco/eco2.mk
--include eco/eco3.mk
+-include eco/eco4.mk
 -include tools/grade.mk
 -include flow/grade850.mk
 
-# GRADE: empty for release 1.3 at 800 MHz, 850 for the 850 MHz grade (specification, 850 MHz grade); all, signoff
+# GRADE: empty for release 1.6 at 800 MHz, 850 for the 850 MHz grade (specification, 850 MHz grade); all, signoff
 # and handoff build, sign off and hand off the grade that it names
 GRADE ?=
 ifeq ($(filter-out 850,$(GRADE)),)
 else
-$(error GRADE is empty (release 1.3, 800 MHz) or 850, not '$(GRADE)')
+$(error GRADE is empty (release 1.6, 800 MHz) or 850, not '$(GRADE)')
 endif
 
 .PHONY: all test model signoff handoff
 ifeq ($(GRADE),850)
 all: grade-850
 else
-all: final-hn_slice views-hn_slice final-erciyes_hn gds-erciyes_hn eco1-final eco2 eco3
+all: eco4
 endif
 
-# Whole sign-off of both levels after ECO 3, one at a time, then the project's own checks of what sign-off doesn't
-# judge, on the ECO 3 netlists and layouts. Every step runs whatever an earlier one gave, and the list of failed
-# steps ends the run. The ECO's starts (release 1.3's ECO 2 layouts) are rebuilt and not signed off again.
+# Whole sign-off of both levels of release 1.6, one at a time, then the project's own checks of what sign-off doesn't
+# judge, on the final netlists and layouts. Every step runs whatever an earlier one gave, and the list of failed
+# steps ends the run.
 SIGNOFF_WHOLE_JOBS ?= 4
-ECO3_NETLIST_CHECKS := SLICE_NETLIST=build/hn_slice_eco3/final/hn_slice.v \
-  TOP_NETLIST=build/erciyes_hn_eco3/final/erciyes_hn.v TOP_DESIGN=designs/erciyes_hn_eco1.json CHECKS_DIR=build/checks-eco3
-ECO3_FLAT := FLAT_TOP_OUT=build/signoff/erciyes_hn_eco3 FLAT_SLICE_OUT=build/signoff/hn_slice_eco3 FLAT_DIR=build/flat-eco3
-SIGNOFF_STEPS := "signoff run signoff/hn_slice_eco3.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
-  "signoff run signoff/erciyes_hn_eco3.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
-  "signoff run signoff/erciyes_hn_eco3.toml --only power,ir -D workload=test=onestorm -j $(SIGNOFF_WHOLE_JOBS) \
-  --out build/signoff/erciyes_hn_eco3-onestorm" \
-  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco3-onestorm --slice build/signoff/hn_slice_eco3" \
-  "$(MAKE) --no-print-directory netlist-checks $(ECO3_NETLIST_CHECKS)" \
-  "$(MAKE) --no-print-directory flat-timing $(ECO3_FLAT)" "$(MAKE) --no-print-directory targets $(ECO3_FLAT)" \
-  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco3 --slice build/signoff/hn_slice_eco3" \
-  "$(MAKE) --no-print-directory check-floorplan-hn_slice" \
-  "$(MAKE) --no-print-directory check-floorplan-erciyes_hn_eco3" \
-  "$(MAKE) --no-print-directory check-eco3-slice-pins" \
+ECO4_NETLIST_CHECKS := SLICE_NETLIST=build/hn_slice_eco4/spares/final/hn_slice.v \
+  TOP_NETLIST=build/erciyes_hn_eco4/spares/final/erciyes_hn.v TOP_DESIGN=designs/erciyes_hn_eco4.json \
+  CHECKS_DIR=build/checks-eco4
+ECO4_FLAT := FLAT_TOP_OUT=build/signoff/erciyes_hn_eco4 FLAT_SLICE_OUT=build/signoff/hn_slice_eco4 FLAT_DIR=build/flat-eco4 \
+  TARGETS_SLICE_BUILD=build/hn_slice_eco4 TARGETS_SLICE_LEF=build/hn_slice_eco4/spares/views/hn_slice.lef
+SIGNOFF_STEPS := "signoff run signoff/hn_slice_eco4.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "signoff run signoff/erciyes_hn_eco4.toml -j $(SIGNOFF_WHOLE_JOBS) --record" \
+  "signoff run signoff/erciyes_hn_eco4.toml --only power,ir -D workload=test=onestorm -j $(SIGNOFF_WHOLE_JOBS) \
+  --out build/signoff/erciyes_hn_eco4-onestorm" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco4-onestorm --slice build/signoff/hn_slice_eco4" \
+  "$(MAKE) --no-print-directory netlist-checks $(ECO4_NETLIST_CHECKS)" \
+  "$(MAKE) --no-print-directory flat-timing $(ECO4_FLAT)" "$(MAKE) --no-print-directory targets $(ECO4_FLAT)" \
+  "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_eco4 --slice build/signoff/hn_slice_eco4" \
+  "$(MAKE) --no-print-directory check-floorplan-hn_slice_eco4" \
+  "$(MAKE) --no-print-directory check-floorplan-erciyes_hn_eco4" \
   "$(MAKE) --no-print-directory spare-check" \
-  "$(MAKE) --no-print-directory xtalk-eco3"
+  "$(MAKE) --no-print-directory xtalk-eco4"
 # The 850 MHz grade's sign-off: both levels' whole runs, the one-slice storm, and the project's own checks on the
 # grade's netlists and layouts, with the coupling estimate and the abstract compare against release 1.3's views.
 G850_NETLIST_CHECKS := SLICE_NETLIST=build/hn_slice_850/final/hn_slice.v \
@@ -75,7 +74,7 @@ SIGNOFF_STEPS_850 := "signoff run signoff/hn_slice_850.toml -j $(SIGNOFF_WHOLE_J
   "$(PYTHON) scripts/ir_budget.py --top build/signoff/erciyes_hn_850 --slice build/signoff/hn_slice_850" \
   "$(MAKE) --no-print-directory check-floorplan-hn_slice_850" \
   "$(MAKE) --no-print-directory check-floorplan-erciyes_hn_850" \
-  "$(MAKE) --no-print-directory check-grade-850-abstracts" \
+  "$(MAKE) --no-print-directory check-grade-abstracts" \
   "$(MAKE) --no-print-directory xtalk-850"
 ifeq ($(GRADE),850)
 SIGNOFF_RUN_STEPS := $(SIGNOFF_STEPS_850)
@@ -117,10 +116,9 @@ handoff: all views-hn_slice_850 views-erciyes_hn_850 parasitics-hn_slice_850 par
 	cat $(HANDOFF)/MANIFEST.txt
 else
 HANDOFF := build/handoff
-handoff: handoff-check-stage all views-hn_slice_eco3 views-erciyes_hn_eco3 parasitics-hn_slice_eco3 \
-  parasitics-erciyes_hn_eco3
+handoff: all views-hn_slice_eco4 views-erciyes_hn_eco4 parasitics-hn_slice_eco4 parasitics-erciyes_hn_eco4
 	rm -rf $(HANDOFF)
-	for entry in hn_slice:build/hn_slice_eco3 erciyes_hn:build/erciyes_hn_eco3; do \
+	for entry in hn_slice:build/hn_slice_eco4/spares erciyes_hn:build/erciyes_hn_eco4/spares; do \
 	  level=$${entry%%:*}; from=$${entry#*:}; \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  cp $$from/final/$$level.gds $$from/final/$$level.v $$from/views/$$level.lef \
@@ -146,14 +144,13 @@ check-handoff-manifest-rejects:
 # checks that CI runs on every landing, each a target of its own
 # coverage joins from the RTL freeze on
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
-CI_CHECKS := ci-function-erciyes_hn ci-function-erciyes_hn_eco1 ci-function-hn_slice ci-lock-eco2 ci-lock-850 ci-lock-eco3 \
-  ci-spare-rejects \
-  ci-place-hn_slice ci-equivalence-hn_slice ci-early-hn_slice ci-early-erciyes_hn ci-floorplan-hn_slice \
-  ci-floorplan-rejects ci-early-erciyes_hn_850 ci-early-hn_slice_850
+CI_CHECKS := ci-function-erciyes_hn_eco4 ci-function-hn_slice_eco4 ci-lock ci-spare-rejects \
+  ci-place-hn_slice_eco4 ci-equivalence-hn_slice_eco4 ci-early-hn_slice_eco4 ci-early-erciyes_hn_eco4 \
+  ci-floorplan-hn_slice_eco4 ci-floorplan-rejects ci-early-erciyes_hn_850 ci-early-hn_slice_850
 
 # three checks at a time on 15 cores, in the order above: the top's function check, the longest, takes 7 from the
-# start, the ECO 1 function check 4 beside it, and the others 4 each, one after another in the third lane and in
-# the second once the ECO 1 check ends
+# start, the slice's function check 4 beside it, and the others 4 each, one after another in the third lane and in
+# the second once the slice's function check ends
 CI_JOBS := 3
 CI_TOP_CORES := 7
 CI_CORES := 4
@@ -162,8 +159,8 @@ test: export SYNTH_THREADS := $(CI_CORES)
 test: export PNR_THREADS := $(CI_CORES)
 test:
 	@rm -rf build/ci/results
-	@# ECO 1's patched sources once, ahead of the lanes that read them
-	@$(MAKE) --no-print-directory eco1-sources > /dev/null
+	@# the patched sources once, ahead of the lanes that read them
+	@$(MAKE) --no-print-directory eco4-sources > /dev/null
 	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix run-,$(CI_CHECKS)); \
 	  echo "checks ended after $$(( $$(date +%s) - start )) s"
 	@scripts/run_checks.sh --summary $(CI_CHECKS)
@@ -173,41 +170,44 @@ test:
 $(addprefix run-,$(CI_CHECKS)): run-%:
 	@scripts/run_checks.sh --one $*
 
-# the 850 slice takes its pins from the release's slice floorplan, which the placed slice's check builds
-$(addprefix run-,ci-equivalence-hn_slice ci-early-hn_slice ci-floorplan-hn_slice ci-floorplan-rejects \
-  ci-early-hn_slice_850): | run-ci-place-hn_slice
+# the 850 slice takes its pins from release 1.3's slice floorplan, which the placed slice's check builds
+$(addprefix run-,ci-equivalence-hn_slice_eco4 ci-early-hn_slice_eco4 ci-floorplan-hn_slice_eco4 ci-floorplan-rejects \
+  ci-early-hn_slice_850): | run-ci-place-hn_slice_eco4
 
 .PHONY: $(CI_CHECKS)
-ci-function-hn_slice:
-	signoff run signoff/hn_slice.toml --only $(SIGNOFF_FUNCTION) -j $(CI_CORES) --out build/ci/function-hn_slice
+# release 1.6: the RTL and bench with ECO 1's and ECO 4's patches, with mutants and coverage
+ci-function-hn_slice_eco4: eco4-sources
+	signoff run signoff/hn_slice_eco4.toml --only $(SIGNOFF_FUNCTION) -j $(CI_CORES) --out build/ci/function-hn_slice_eco4
 
-ci-function-erciyes_hn:
-	signoff run signoff/erciyes_hn.toml --only $(SIGNOFF_FUNCTION) -j $(CI_TOP_CORES) --out build/ci/function-erciyes_hn
+ci-function-erciyes_hn_eco4: eco4-sources
+	signoff run signoff/erciyes_hn_eco4.toml --only $(SIGNOFF_FUNCTION) -j $(CI_TOP_CORES) \
+	  --out build/ci/function-erciyes_hn_eco4
 
-# ECO 1: the patches applied to copies of the release's RTL and bench, then the lock, the design description and
-# every run of the patched bench
-ci-function-erciyes_hn_eco1: eco1-sources
-	signoff run signoff/erciyes_hn_eco1.toml --only lock,design,bench -j $(CI_CORES) \
-	  --out build/ci/function-erciyes_hn_eco1
-
-# ECO 2: the lock of both levels' configurations; the ECO's bench is ECO 1's
-ci-lock-eco2:
-	signoff run signoff/hn_slice_eco2.toml --only lock -j 1 --out build/ci/lock-hn_slice_eco2
-	signoff run signoff/erciyes_hn_eco2.toml --only lock -j 1 --out build/ci/lock-erciyes_hn_eco2
-
-# ECO 3: the lock of both levels' configurations, and the spare check on its bad inputs
-ci-lock-eco3:
-	signoff run signoff/hn_slice_eco3.toml --only lock -j 1 --out build/ci/lock-hn_slice_eco3
-	signoff run signoff/erciyes_hn_eco3.toml --only lock -j 1 --out build/ci/lock-erciyes_hn_eco3
+# the lock of every configuration: the earlier releases', release 1.6's and the 850 MHz grade's
+LOCKED_CONFIGS := hn_slice erciyes_hn erciyes_hn_eco1 hn_slice_eco2 erciyes_hn_eco2 hn_slice_eco3 erciyes_hn_eco3 \
+  hn_slice_eco4 erciyes_hn_eco4 hn_slice_850 erciyes_hn_850
+ci-lock:
+	for config in $(LOCKED_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only lock -j 1 --out build/ci/lock-$$config || exit 1; \
+	done
 
 ci-spare-rejects: check-spare-rejects
 
-# 850 MHz grade: the lock of both levels' configurations, and the early checks of the placed 850 slice and the
-# synthesized 850 top
-ci-lock-850:
-	signoff run signoff/hn_slice_850.toml --only lock -j 1 --out build/ci/lock-hn_slice_850
-	signoff run signoff/erciyes_hn_850.toml --only lock -j 1 --out build/ci/lock-erciyes_hn_850
+ci-place-hn_slice_eco4: place-hn_slice_eco4
 
+ci-early-hn_slice_eco4: place-hn_slice_eco4
+	signoff run signoff/hn_slice_eco4.toml --early build/hn_slice_eco4/place/hn_slice.def -j $(CI_CORES) \
+	  --out build/ci/early-hn_slice_eco4
+
+ci-early-erciyes_hn_eco4: synth-erciyes_hn_eco4
+	signoff run signoff/erciyes_hn_eco4.toml --early build/erciyes_hn_eco4/synth/erciyes_hn.v -j $(CI_CORES) \
+	  --out build/ci/early-erciyes_hn_eco4
+
+ci-floorplan-hn_slice_eco4: check-floorplan-hn_slice_eco4
+
+ci-floorplan-rejects: check-floorplan-rejects
+
+# 850 MHz grade: the early checks of the placed 850 slice and the synthesized 850 top
 ci-early-hn_slice_850: place-hn_slice_850
 	signoff run signoff/hn_slice_850.toml --early build/hn_slice_850/place/hn_slice.def -j $(CI_CORES) \
 	  --out build/ci/early-hn_slice_850
@@ -215,19 +215,6 @@ ci-early-hn_slice_850: place-hn_slice_850
 ci-early-erciyes_hn_850: synth-erciyes_hn_850
 	signoff run signoff/erciyes_hn_850.toml --early build/erciyes_hn_850/synth/erciyes_hn.v -j $(CI_CORES) \
 	  --out build/ci/early-erciyes_hn_850
-
-ci-place-hn_slice: place-hn_slice
-
-ci-early-hn_slice: place-hn_slice
-	signoff run signoff/hn_slice.toml --early build/hn_slice/place/hn_slice.def -j $(CI_CORES) --out build/ci/early-hn_slice
-
-ci-early-erciyes_hn: synth-erciyes_hn
-	signoff run signoff/erciyes_hn.toml --early build/erciyes_hn/synth/erciyes_hn.v -j $(CI_CORES) \
-	  --out build/ci/early-erciyes_hn
-
-ci-floorplan-hn_slice: check-floorplan-hn_slice
-
-ci-floorplan-rejects: check-floorplan-rejects
 
 # the final layouts' cells by kind, and where the hold buffers sit (read from each level's final DEF)
 CELL_KINDS_LEFS := $(foreach macro,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(FLAT_KIT)/lef/$(macro).lef) \

@@ -1,32 +1,32 @@
 {
   "top": "erciyes_hn",
   "files": [
-    "build/erciyes_hn_eco1/src/rtl/hn_pkg.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_clkgate.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_sync.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_rst_sync.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_sram_256x64.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_rf_64x64.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_rf_128x64.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_first.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_trk.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_own.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_fct.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_clp.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_egr.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_sbist.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_slice.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_queue.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_router_port.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_router.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_merge.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_d2d_in.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_d2d_out.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_remap.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_csr.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_tap.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_mbist.sv",
-    "build/erciyes_hn_eco1/src/rtl/erciyes_hn.sv"
+    "build/eco4/src/rtl/hn_pkg.sv",
+    "build/eco4/src/rtl/hn_clkgate.sv",
+    "build/eco4/src/rtl/hn_sync.sv",
+    "build/eco4/src/rtl/hn_rst_sync.sv",
+    "build/eco4/src/rtl/hn_sram_256x64.sv",
+    "build/eco4/src/rtl/hn_rf_64x64.sv",
+    "build/eco4/src/rtl/hn_rf_128x64.sv",
+    "build/eco4/src/rtl/hn_first.sv",
+    "build/eco4/src/rtl/hn_trk.sv",
+    "build/eco4/src/rtl/hn_own.sv",
+    "build/eco4/src/rtl/hn_fct.sv",
+    "build/eco4/src/rtl/hn_clp.sv",
+    "build/eco4/src/rtl/hn_egr.sv",
+    "build/eco4/src/rtl/hn_sbist.sv",
+    "build/eco4/src/rtl/hn_slice.sv",
+    "build/eco4/src/rtl/hn_queue.sv",
+    "build/eco4/src/rtl/hn_router_port.sv",
+    "build/eco4/src/rtl/hn_router.sv",
+    "build/eco4/src/rtl/hn_merge.sv",
+    "build/eco4/src/rtl/hn_d2d_in.sv",
+    "build/eco4/src/rtl/hn_d2d_out.sv",
+    "build/eco4/src/rtl/hn_remap.sv",
+    "build/eco4/src/rtl/hn_csr.sv",
+    "build/eco4/src/rtl/hn_tap.sv",
+    "build/eco4/src/rtl/hn_mbist.sv",
+    "build/eco4/src/rtl/erciyes_hn.sv"
   ],
   "inc": [],
   "clocks": [
@@ -66,8 +66,8 @@
   "bench": {
     "top": "erciyes_hn_tb",
     "files": [
-      "build/erciyes_hn_eco1/src/tb/erciyes_hn_ref.sv",
-      "build/erciyes_hn_eco1/src/tb/erciyes_hn_tb.sv"
+      "build/eco4/src/tb/erciyes_hn_ref.sv",
+      "build/eco4/src/tb/erciyes_hn_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -88,7 +88,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/erciyes_hn_eco1/src/tb/erciyes_hn_ref.sv",
+  "model": "build/eco4/src/tb/erciyes_hn_ref.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64",

@@ -1,18 +1,18 @@
 {
   "top": "hn_slice",
   "files": [
-    "build/erciyes_hn_eco1/src/rtl/hn_pkg.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_clkgate.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_sram_256x64.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_rf_64x64.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_first.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_trk.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_own.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_fct.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_clp.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_egr.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_sbist.sv",
-    "build/erciyes_hn_eco1/src/rtl/hn_slice.sv"
+    "build/eco4/src/rtl/hn_pkg.sv",
+    "build/eco4/src/rtl/hn_clkgate.sv",
+    "build/eco4/src/rtl/hn_sram_256x64.sv",
+    "build/eco4/src/rtl/hn_rf_64x64.sv",
+    "build/eco4/src/rtl/hn_first.sv",
+    "build/eco4/src/rtl/hn_trk.sv",
+    "build/eco4/src/rtl/hn_own.sv",
+    "build/eco4/src/rtl/hn_fct.sv",
+    "build/eco4/src/rtl/hn_clp.sv",
+    "build/eco4/src/rtl/hn_egr.sv",
+    "build/eco4/src/rtl/hn_sbist.sv",
+    "build/eco4/src/rtl/hn_slice.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,8 +30,8 @@
   "bench": {
     "top": "hn_slice_tb",
     "files": [
-      "build/erciyes_hn_eco1/src/tb/hn_slice_ref.sv",
-      "build/erciyes_hn_eco1/src/tb/hn_slice_tb.sv"
+      "build/eco4/src/tb/hn_slice_ref.sv",
+      "build/eco4/src/tb/hn_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -39,11 +39,11 @@
     "plusargs": [
       "+test=storm",
       "+test=latency",
-      "+test=hotline",
+      "+test=hotline,onebank",
       "+test=exhaust",
       "+test=ooo",
-      "+test=c1c3",
-      "+test=sameset",
+      "+test=c1c3,evictwait,hotretry",
+      "+test=sameset,setcrowd,bankfull",
       "+test=reset",
       "+test=credit",
       "+test=bist +fault_fakeram_256x64",
@@ -52,7 +52,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/erciyes_hn_eco1/src/tb/hn_slice_ref.sv",
+  "model": "build/eco4/src/tb/hn_slice_ref.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64"

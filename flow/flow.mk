@@ -14,12 +14,12 @@ check-floorplan-erciyes_hn: build/erciyes_hn/place/erciyes_hn.odb
 	  --block-def build/hn_slice/final/hn_slice.def --block-setup flow/hn_slice/setup.tcl
 
 # the check itself: slice settings that route on M7 must fail it
-check-floorplan-rejects: build/hn_slice/place/hn_slice.odb
+check-floorplan-rejects: build/hn_slice_eco4/place/hn_slice.odb
 	@$(PYTHON) scripts/check_floorplan.py --level hn_slice --stage place \
-	  --def build/hn_slice/place/hn_slice.def --setup tests/cases/hn_slice_setup_m7.tcl \
-	  > build/hn_slice/place/check_rejects.txt; \
-	status=$$?; grep '^FAIL routing_layers' build/hn_slice/place/check_rejects.txt; \
-	if [ $$status -ne 1 ] || ! grep -q '^FAIL routing_layers' build/hn_slice/place/check_rejects.txt; then \
+	  --def build/hn_slice_eco4/place/hn_slice.def --setup tests/cases/hn_slice_setup_m7.tcl \
+	  > build/hn_slice_eco4/place/check_rejects.txt; \
+	status=$$?; grep '^FAIL routing_layers' build/hn_slice_eco4/place/check_rejects.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL routing_layers' build/hn_slice_eco4/place/check_rejects.txt; then \
 	  echo "check_floorplan.py passed slice settings on M7"; exit 1; fi
 
 # final layout as GDS: the cells' own layouts kept as instances; the memories have none and stay black boxes

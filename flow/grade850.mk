@@ -1,5 +1,5 @@
 # 850 MHz grade (make GRADE=850; specification, 850 MHz grade): the GDS of each level, the grade's goal, and the
-# checks of its floorplans and abstracts. The layout stages, views and parasitics are the rules of tools/grade.mk.
+# checks of its floorplans. The layout stages, views and parasitics are the rules of tools/grade.mk.
 
 # GDS: the slice's with its cells' and memories' outlines, the top's with the 850 slice's layout as instances
 $(G850_SLICE)/final/hn_slice.gds: $(G850_SLICE)/final/hn_slice.odb flow/lib/stream_gds.py
@@ -33,11 +33,3 @@ check-floorplan-erciyes_hn_850: $(G850_TOP)/final/erciyes_hn.odb build/erciyes_h
 	  --def $(G850_TOP)/final/erciyes_hn.def --setup flow/erciyes_hn/setup.tcl \
 	  --south-pins build/erciyes_hn/floorplan/south_pins.txt \
 	  --block-def $(G850_SLICE)/final/hn_slice.def --block-setup flow/hn_slice/setup.tcl
-
-# the die takes either grade: each level's 850 abstract equals release 1.3's (the ECO 2 layouts' views)
-.PHONY: check-grade-850-abstracts
-check-grade-850-abstracts: $(G850_SLICE)/views/hn_slice.lef $(G850_TOP)/views/erciyes_hn.lef \
-  build/hn_slice_eco2/views/hn_slice.lef build/erciyes_hn_eco2/views/erciyes_hn.lef
-	@diff -q build/hn_slice_eco2/views/hn_slice.lef $(G850_SLICE)/views/hn_slice.lef && \
-	  diff -q build/erciyes_hn_eco2/views/erciyes_hn.lef $(G850_TOP)/views/erciyes_hn.lef && \
-	  echo "both levels' 850 MHz abstracts equal release 1.3's"

@@ -1,0 +1,2 @@
+set eco_level hn_slice
+source flow/eco3/stage.tcl
