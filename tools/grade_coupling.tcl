@@ -1,5 +1,5 @@
-# laypnr's coupling-aware timer at the 850 MHz grade's layout stages, sourced from the grade's setup files
-# (flow/LEVEL_850/setup.tcl) once the flow library is loaded. With FLOW_COUPLING=1, which make gives placement, the
+# laypnr's coupling-aware timer at the layout stages of release 1.6 and the 850 MHz grade, sourced from their setup
+# files (flow/LEVEL_eco4/setup.tcl, flow/LEVEL_850/setup.tcl) once the flow library is loaded. With FLOW_COUPLING=1, which make gives placement, the
 # clock tree, routing and the ECO stage, every read_constraints turns on the timer as tools/coupling.tcl sets it
 # (the sign-off aim with its coupling terms at a factor of 2, fitted terms and tree following apart), with the
 # aim's layout parts (shared ties, port buffers, register grouping) off, as the run record Coupling cures trial

@@ -85,14 +85,19 @@ eqcheck-netlist-$(1): build/$(1)/synth/$(1).v tools/eqcheck/netlists.yaml build/
 	$$(call eqcheck_netlists,$(1),build/$(1)/eqcheck/netlist,$$(LAYOUT_NETLIST))
 endef
 
+# a level's module, synthesized netlist and folder, where they differ from its name (release 1.6's slice)
+eq_top = $(or $($(1)_top),$(1))
+eq_synth = $(or $($(1)_synth),build/$(1)/synth/$(1).v)
+eq_dir = $(or $($(1)_dir),build/$(1))
+
 # eqcheck of two netlists: LEVEL, folder, candidate; scan_out comes off both, scan_en is held low
 define eqcheck_netlists
 rm -rf $(2)
 mkdir -p $(2)/in
-$(PYTHON) scripts/drop_ports.py build/$(1)/synth/$(1).v $(2)/in/gold.v scan_out
+$(PYTHON) scripts/drop_ports.py $(call eq_synth,$(1)) $(2)/in/gold.v scan_out
 $(PYTHON) scripts/drop_ports.py $(3) $(2)/in/net.v scan_out
-cp build/$(1)/eqcheck/synth/in/ref.v.boxes $(2)/in/boxes.v
-@sed -e "s|@TOP@|$(1)|" \
+cp $(call eq_dir,$(1))/eqcheck/synth/in/ref.v.boxes $(2)/in/boxes.v
+@sed -e "s|@TOP@|$(call eq_top,$(1))|" \
     -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$($(1)_libs),'$(lib)'))|" \
     -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$($(1)_clocks))|" \
     -e "s|@CONTROL@|$(if $(word 2,$($(1)_clocks)),off,on)|" \
@@ -111,13 +116,13 @@ endef
 define eqcheck_job
 rm -rf $(2)
 mkdir -p $(2)/in
-cp -r build/$(1)/synth/stages $(2)/in/stages
+cp -r $(dir $(call eq_synth,$(1)))stages $(2)/in/stages
 $(if $(4),$(PYTHON) scripts/drop_ports.py $(3) $(2)/in/net.v $(4),cp $(3) $(2)/in/net.v)
-@echo "gatesyn ref --top $(1) > $(2)/ref.log"
-@gatesyn ref --top $(1) $(foreach lib,$($(1)_libs),--lib $(lib)) $(foreach box,$($(1)_boxes),--blackbox $(box)) \
+@echo "gatesyn ref --top $(call eq_top,$(1)) > $(2)/ref.log"
+@gatesyn ref --top $(call eq_top,$(1)) $(foreach lib,$($(1)_libs),--lib $(lib)) $(foreach box,$($(1)_boxes),--blackbox $(box)) \
   $(foreach port,$(4),--remove-port $(port)) --findings $(2)/in/ref.findings -o $(2)/in/ref.v $($(1)_sources) \
   > $(2)/ref.log 2>&1 || { cat $(2)/ref.log; exit 1; }
-@sed -e "s|@TOP@|$(1)|" \
+@sed -e "s|@TOP@|$(call eq_top,$(1))|" \
     -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$($(1)_libs),'$(lib)'))|" \
     -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$($(1)_clocks))|" \
     -e "s|@CONTROL@|$(if $(word 2,$($(1)_clocks)),off,on)|" \
@@ -126,8 +131,8 @@ $(if $(4),$(PYTHON) scripts/drop_ports.py $(3) $(2)/in/net.v $(4),cp $(3) $(2)/i
     -e "s|@WALL@|$(EQCHECK_WALL_S)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
     tools/eqcheck/job.yaml > $(2)/job.yaml
 $(if $(filter dont_care,$($(1)_golden_x)),@grep -E '^(x|z|undriven|full_case|parallel_case) ' $(2)/in/ref.findings \
-  | diff tools/eqcheck/$(1)_x.txt - > $(2)/x_places.diff || { cat $(2)/x_places.diff; \
-  echo "$(1): the reference's x places differ from those that golden_x: dont_care covers (tools/eqcheck/$(1)_x.txt)"; exit 1; })
+  | diff tools/eqcheck/$(call eq_top,$(1))_x.txt - > $(2)/x_places.diff || { cat $(2)/x_places.diff; \
+  echo "$(1): the reference's x places differ from those that golden_x: dont_care covers (tools/eqcheck/$(call eq_top,$(1))_x.txt)"; exit 1; })
 @echo "eqcheck --config $(2)/job.yaml > $(2)/eqcheck.out"
 @cd "$$(realpath $(2))" && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
   grep -h 'Verdict' eqcheck.out; \
@@ -147,3 +152,24 @@ eqcheck: $(addprefix eqcheck-,$(BLOCKS))
 ci-equivalence-hn_slice: export EQCHECK_THREADS = $(CI_CORES)
 ci-equivalence-hn_slice: place-hn_slice
 	$(MAKE) eqcheck-netlist-hn_slice LAYOUT_NETLIST=build/hn_slice/place/hn_slice.v
+
+# CI for release 1.6: the synthesized slice against its RTL, then the placed slice against the synthesized netlist
+hn_slice_eco4_top := hn_slice
+hn_slice_eco4_synth := build/hn_slice_eco4/synth/hn_slice.v
+hn_slice_eco4_dir := build/hn_slice_eco4
+hn_slice_eco4_sources = $(call design_files,designs/hn_slice_eco4.json)
+hn_slice_eco4_libs = $(hn_slice_libs)
+hn_slice_eco4_boxes :=
+hn_slice_eco4_clocks := clk
+hn_slice_eco4_golden_x := dont_care
+
+build/hn_slice_eco4/eqcheck/synth/pass: build/hn_slice_eco4/synth/hn_slice.v tools/eqcheck/job.yaml \
+  tools/eqcheck/hn_slice_x.txt
+	$(call eqcheck_job,hn_slice_eco4,build/hn_slice_eco4/eqcheck/synth,build/hn_slice_eco4/synth/hn_slice.v,,{})
+	touch $@
+
+.PHONY: ci-equivalence-hn_slice_eco4
+ci-equivalence-hn_slice_eco4: export EQCHECK_THREADS = $(CI_CORES)
+ci-equivalence-hn_slice_eco4: build/hn_slice_eco4/place/hn_slice.odb build/hn_slice_eco4/eqcheck/synth/pass \
+  tools/eqcheck/netlists.yaml
+	$(call eqcheck_netlists,hn_slice_eco4,build/hn_slice_eco4/eqcheck/netlist,build/hn_slice_eco4/place/hn_slice.v)

@@ -92,3 +92,18 @@ xtalk-eco3:
 	  done; \
 	done; [ -z "$$failed" ] || { echo "xtalk-eco3: misses or failures in$$failed"; exit 1; }; \
 	echo "xtalk-eco3: both levels meet setup and hold under coupling in func and shift"
+
+# release 1.6's targets under coupling: both levels' final layouts with their spares, in both modes, each a miss
+# failing the run
+XTALK_ECO4 := hn_slice:build/hn_slice_eco4/spares/final/hn_slice.odb:flow/hn_slice_eco4/spares.tcl \
+  erciyes_hn:build/erciyes_hn_eco4/spares/final/erciyes_hn.odb:flow/erciyes_hn_eco4/spares.tcl
+.PHONY: xtalk-eco4
+xtalk-eco4:
+	@failed=""; for entry in $(XTALK_ECO4); do \
+	  IFS=: read level database setup <<< "$$entry"; \
+	  for mode in func shift; do \
+	    $(MAKE) --no-print-directory xtalk XTALK_DESIGN=$$level XTALK_DB=$$database XTALK_SETUP=$$setup \
+	      XTALK_MODE=$$mode XTALK_REQUIRE_MET=1 XTALK_OUT=build/xtalk/eco4/$$level-$$mode || failed="$$failed $$level-$$mode"; \
+	  done; \
+	done; [ -z "$$failed" ] || { echo "xtalk-eco4: misses or failures in$$failed"; exit 1; }; \
+	echo "xtalk-eco4: both levels meet setup and hold under coupling in func and shift"
