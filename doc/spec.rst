@@ -135,7 +135,7 @@ Crossings
    * - ``jtag_tck``
      - ``clk``
      - memory test start
-     - toggle, two-flop synchronizer and edge detect
+     - request level, held until the seen level returns; two-flop synchronizer each way
    * - ``clk``
      - ``jtag_tck``
      - memory test done
@@ -201,23 +201,28 @@ request whose line the tracker holds skips the bank read and leaves the bank to 
 Hazards in the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A request whose line equals that of a request one or two stages ahead takes that request's outcome: it is chained
-behind it as the next forward, or retried with it. A tracker entry is not freed while a request in C1 to C3 matches its
+A request whose line equals that of a served request one to three stages ahead is chained behind it as the next
+forward. Every request makes its own tracker compare and, on a tracker miss, its own bank read, and the outcome of a
+request ahead for its line is taken at the stage where that request leaves C3: in C1 from the request three ahead,
+in C2 from the one two ahead, and in C3 from the one just ahead. A retried request changes nothing for the requests
+behind it, which are judged as if it had not been sent, so a retry is never passed on. A tracker entry is not freed while a request in C1 to C3 matches its
 line, so a match made in C1 still holds in C3. The victim is chosen round robin among the ways that no tracker entry and
-no request in C3 holds. An eviction takes a second tracker entry for the victim line, held until the owner acknowledges
+no served request ahead holds. An eviction takes a second tracker entry for the victim line, held until the owner acknowledges
 its ``SNP_INV``, and a request for that line is retried meanwhile. The victim line of the request in C3 is compared with
-the requests in C1 and C2 as well, because neither has seen the eviction in the tracker yet; a match is retried.
+the requests in C0 to C2 as well, because none has seen the eviction in the tracker yet; a match is retried if that
+request is served.
 
 The victim choice keeps one round-robin bit for the slice rather than one a set. An eviction entry holds no way of its
-set, since the way that it empties is given to the requester at once. A request one or two stages behind one that is
-later retried treats that request's way as held and its victim line as under eviction, so it may be retried where a
-later look would have served it.
+set, since the way that it empties is given to the requester at once. The way and the victim line of a request ahead
+count for the requests behind it only once that request is served: the request in C3 is decided in the same cycle,
+and its outcome reaches the compares of C0 to C2 before their registers.
 
 C3 answers with ``RETRY`` when it finds no free tracker entry or forward ID (two of each for an eviction), when both ways
 of the set are held, or when the line is under eviction. ``req_ready`` therefore never waits for an ``ACK``, which would
 share the mesh port with the request; it falls only for stalls that clear by themselves: an owner write that has waited
 16 cycles and needs its bank, and an egress buffer that could overflow. ``req_ready`` is low during reset, the zero
-sweep and a memory test, while ``cfg_port_en`` is low, when a bank's owner write has waited 16 cycles, and when the
+sweep and a memory test, while ``cfg_port_en`` is low, while a bank's engine holds an owner write that has waited 16
+cycles, and when the
 egress slots in use plus two for each request in flight (the port, C0 to C3 and one more) would exceed 16. A ``RETRY``
 carries forward ID 0.
 
@@ -303,9 +308,11 @@ The die-to-die ingress buffer holds 128 requests of 96 bits and a parity bit in 
 the remap table and the router; a credit is returned as each entry is read. The egress buffer is the same size and
 feeds ``drsp``. The remap table translates the 64 remote agent IDs to local IDs 64 to 127 on the way in and back on the
 way out. The register bridge crosses the four-phase handshake into ``clk``, with address and data held while they
-cross. Configuration can be written only while ``PORT_EN`` is clear.
+cross. The bridge's acknowledge level is cleared only by the register port's reset, so after a core reset the bridge
+lets a request level that it has already served fall, and still serves one that it has not. Configuration can be
+written only while ``PORT_EN`` is clear.
 
-The memory test controller starts on a pulse that crosses from ``jtag_tck``, closes the request ports and takes the
+The memory test controller starts on a request level that crosses from ``jtag_tck``, closes the request ports and takes the
 links down, runs March C- at speed on the four top macros, starts the four slice engines and collects their results.
 Each result is held stable before its done flag crosses to ``jtag_tck``.
 
@@ -342,6 +349,14 @@ entries would carry only 0.91 requests a cycle; the rate then falls in proportio
 The two request ports accept two messages a cycle. In steady state half are ``ACK``\ s, so the block sees one ``ACQ`` a
 cycle spread over four slices. Traffic on distinct lines that all hash to one slice gives that slice one ``ACQ`` and one
 ``ACK`` every cycle, which is the slice's own peak.
+
+New lines that all fall into one owner bank (equal line bits 1:0) are served far slower. Each needs a read and a
+two-cycle owner write of the same single-port bank, reads go first, and a waiting write takes its slot only after
+16 cycles, so the tracker fills with entries that wait for their writes and further requests are retried. At 0.5
+``ACQ`` a cycle, with each ``ACK`` 16 cycles after its forward and each ``RETRY`` answered 1 to 20 cycles later, the
+slice bench's ``onebank`` run measures 62 to 102 forwards per 1,000 cycles over six seeds (100 in the sign-off's
+run), against 486 to 509 when the same lines spread over four banks. The rate depends on when the retried requests
+come back, which decides how soon a waiting write finds its slot.
 
 Tracker depth
 ~~~~~~~~~~~~~
@@ -661,11 +676,11 @@ timing in both modes, and the memory test through the TAP.
 -------------
 
 The 850 MHz grade is a faster speed grade of the same block: ``clk`` at 1.176 ns in ``func``, the function of
-release 1.3 (the RTL with ECO 1's patch), and release 1.3's outlines, pins and pin order at both levels, so that the
-die takes either grade with the same abstracts. Every other limit stays. The grade is a new layout of both levels
-from synthesis at the grade's clock, not an ECO, in build folders of its own (``hn_slice_850``, ``erciyes_hn_850``);
-release 1.3 and everything that builds it stay as they are. It changes no RTL: a target that cannot be met without
-one is recorded as a finding for a later release.
+release 1.6 (the RTL with ECO 1's and ECO 4's patches), and release 1.3's outlines, pins and pin order at both
+levels, so that the die takes either grade with the same abstracts. Every other limit stays. The grade is a new
+layout of both levels from synthesis at the grade's clock, in build folders of its own (``hn_slice_850``,
+``erciyes_hn_850``). It changes no RTL of its own: a target that cannot be met without a change is recorded as a
+finding for a later release.
 
 Budgets at 1.176 ns
 ~~~~~~~~~~~~~~~~~~~
@@ -744,7 +759,7 @@ Flow
    * - item
      - plan
    * - synthesis
-     - the patched RTL (ECO 1's copies) at 1.176 ns with release 1.3's script: all three thresholds, RVT first
+     - the patched RTL (ECO 1's and ECO 4's copies) at 1.176 ns with release 1.3's script: all three thresholds, RVT first
    * - floorplan
      - release 1.3's outline (107.568 x 108.000 um at the slice; the top's follows), macro places and grid. The
        grade's netlist fills 52.9% of the slice's rows, within the 53% target
@@ -801,7 +816,7 @@ and ``erciyes_hn_850``): setup at SS without coupling at least +25 ps at both le
 at the storm at most 35.0 mW at the slice and 172 mW for the block. Under coupling (the estimate of section Coupling
 analysis) setup at SS and hold at FF and SS are at least 0 ps in ``func`` and ``shift`` at both levels. Flat timing
 across the levels meets setup and hold at SS and FF in both modes, and the abstracts of both levels equal release
-1.3's.
+1.6's.
 
 ECO 3
 -----
@@ -992,6 +1007,64 @@ what ``except`` names, so it counts the spares and ties without the flops. Every
 of each kind. Under coupling setup at SS and hold at FF and SS are at least 0 ps in ``func`` and
 ``shift``, flat timing across the levels meets setup and hold at SS and FF in both modes, and every own check of
 release 1.3 passes on the ECO 3 netlists and layouts, the longest ``clk`` chain staying at 1,713 flops.
+
+ECO 4
+-----
+
+Release 1.6 mends four faults of function that release 1.5 shows at its ports, and changes nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - mend
+   * - requests for one line retried for as long as they come at most three cycles apart
+     - a request for the same line as one ahead did no lookup of its own and took that request's retry, and the
+       set compare counted a retried request's way as held and its victim as under eviction
+     - every request makes its own lookup; a request ahead counts only once it is served (section Hazards in the
+       pipeline)
+   * - a slice that stops taking requests after an owner write has waited 16 cycles
+     - the wait count stayed at 16 after the write was done, and ``req_ready`` stayed low until another write for
+       that bank started
+     - the wait is counted, and stalls the port, only while the bank's engine holds a write
+   * - ``drsp`` sending in the second cycle after ``drsp_peer_up`` falls
+     - the egress buffer was read whatever the link state, and a read reaches ``drsp_valid`` two cycles later
+     - the read waits for the link
+   * - a register write repeated by a core reset just after it
+     - after a core reset the core half of the register bridge served the finished access's request level again
+     - the core half remembers across a core reset that it served the request level, so a served access is not
+       served twice and an unserved one still completes
+
+The mends and their tests are patches in ``eco/eco4``, applied after ECO 1's to the copies under ``build/eco4``;
+``rtl/`` and ``tb/`` stay release 1.1's. Each new test fails without its mend, which the sign-off's fault entries
+show.
+
+Layout
+~~~~~~
+
+The mends touch the pipeline control of all four stages of the slice, the owner-write engines, the die-to-die
+egress and the register bridge. Release 1.6 is therefore a new layout of both levels from the patched copy, not an
+ECO on release 1.5's databases: it uses the flow that closed the 850 MHz grade (section 850 MHz grade, Flow) at
+``clk`` 1.25 ns, with the coupling-aware timer from placement on, release 1.3's outlines, pins, pin order, grid and
+bumps. The spare cells of section ECO 3 are then placed into each level's final layout by the same stage and plan.
+The abstracts of both levels stay the same as the 850 MHz grade's, so the die takes either. ECO 1's layout stage,
+ECO 2 and ECO 3 on release 1.3's layouts are not needed by this layout and are no longer built; their scripts and
+patches stay in the tree, and release 1.5 builds them. The 850 MHz grade takes the same patches and is laid out
+again.
+
+Targets
+~~~~~~~
+
+For the release 1.6 configurations (``hn_slice_eco4`` and ``erciyes_hn_eco4``), with the levels' own limits: setup at
+SS at least +40 ps at both levels, hold at FF at least +5 ps, and power at the storm at most 32.05 mW at the slice and
+156.0 mW for the block, as for release 1.5. The top's setup goal is release 1.5's slice goal rather than its +100 ps:
+in the new layout the top's worst paths are mesh inputs whose zero hold budget takes hold cells at the top's first
+flop, as in the 850 MHz grade. Spares and ties lie between 0.5% and 2% of
+each level's placed cells with a function, and every cell with a function lies within 20 um of a spare of each kind.
+Under coupling setup at SS and hold at FF and SS are at least 0 ps in ``func`` and ``shift``, flat timing across the
+levels meets setup and hold at SS and FF in both modes, and every own check of release 1.5 passes on the new
+netlists and layouts.
 
 Verification
 ------------

@@ -126,11 +126,12 @@ SPARE_KIT_LEFS := $(addprefix --lef $(SPARE_LEF_DIR)/,asap7sc7p5t_28_R_1x_220121
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7_tech_1x_201209.lef)
 SPARE_CASE_LEFS := $(SPARE_KIT_LEFS) --lef $(SPARE_LEF_DIR)/fakeram_256x64.lef
 
-# spares and ties: 0.5% to 2% of the placed cells with a function at each level's final layout
+# spares and ties: 0.5% to 2% of the placed cells with a function of each level's layout before its spares (slice
+# 28,019, top 27,146)
 SPARE_CELLS_MIN_SLICE := 140
-SPARE_CELLS_MAX_SLICE := 557
-SPARE_CELLS_MIN_TOP := 134
-SPARE_CELLS_MAX_TOP := 535
+SPARE_CELLS_MAX_SLICE := 560
+SPARE_CELLS_MIN_TOP := 136
+SPARE_CELLS_MAX_TOP := 542
 
 .PHONY: spare-check check-spare-rejects
 spare-check: $(ECO4_SLICE)/spares/final/hn_slice.odb $(ECO4_TOP)/spares/final/erciyes_hn.odb \

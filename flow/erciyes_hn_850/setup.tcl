@@ -20,9 +20,11 @@ set pins_from_def build/erciyes_hn/floorplan/erciyes_hn.def
 set mode_sdc(func) constraints/erciyes_hn_850_func.sdc
 set mode_sdc(shift) constraints/erciyes_hn_850_shift.sdc
 
-# Hold repair aims at 0 ps over the SDC's 8 ps of uncertainty, not 10, as at the 850 slice: with the coupling-aware
-# timer on, hold slack already holds what switching neighbours take from an early edge.
-set hold_margin 0
+# Hold repair aims at 3 ps over the SDC's 8 ps of uncertainty under coupling. At 0 ps, as at the 850 slice, the grade's
+# layout of the release 1.6 netlist left reg_req into its first register at 4.7 ps at FF without coupling (sign-off's
+# slack check), under the grade's goal of 5 ps; with the coupling-aware timer on, hold slack already holds what
+# switching neighbours take from an early edge.
+set hold_margin 3
 
 # Repair may resize scan flops (SDFH, SDFL) within their kind, as at the 850 slice, whose worst path under coupling
 # at global route started at an SDFHx1 driving five loads in 202 ps.
