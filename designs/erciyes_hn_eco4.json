@@ -75,10 +75,10 @@
     "plusargs": [
       "+test=storm",
       "+test=onestorm",
-      "+test=drsp_hold",
+      "+test=drsp_hold,peer_drop",
       "+test=cfg +fault_marked_fakeregfile_128x64",
-      "+test=resets",
-      "+test=mbist",
+      "+test=resets,reset_write",
+      "+test=mbist,mbist_acq",
       "+test=mbist +fault_fakeregfile_128x64",
       "+test=retry",
       "+test=fill",
