@@ -11,10 +11,16 @@
 
 GRADE_COUPLED := place cts route eco
 
+# the design description's file list, rewritten only when it changes, so that a change of the bench's runs alone
+# leaves synthesis and the layouts as they are
+file_list_stamp = $(shell mkdir -p $(dir $(1)); [ "$$(cat $(1) 2>/dev/null)" = "$(strip $(2))" ] || echo "$(strip $(2))" > $(1))
+
 # synthesis: $(1) level, $(2) folder, $(3) design description, $(4) constraints, $(5) grade
 define grade_synth
 $(1)_$(5)_sources = $$(call design_files,$(3))
-$$(call content_stamp,$(2)/stamps/synth.sum,$(3) $(4) tools/synth.tcl tools/synth.mk tools/grade.mk $(ECO4_RTL_INPUTS))
+$$(call file_list_stamp,$(2)/stamps/files.txt,$$($(1)_$(5)_sources))
+$$(call content_stamp,$(2)/stamps/synth.sum,$(2)/stamps/files.txt $(4) tools/synth.tcl tools/synth.mk tools/grade.mk \
+  $(ECO4_RTL_INPUTS))
 
 $(2)/synth/$(1).v: $(2)/stamps/synth.sum | $(ECO4_SRC)/applied
 	rm -rf $(2)/synth
