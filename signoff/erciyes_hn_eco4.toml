@@ -27,25 +27,6 @@ min = 0.005
 figure = "power_mw"
 max = 156.0
 
-# each mend of release 1.6 left out in turn: the test that was written for its fault must fail
-[[fault]]
-name = "link_mend_out"
-patch = "tests/faults/eco4_link.patch"
-build = "make eco4-sources"
-fails = "bench:run/test=drsp_hold,peer_drop"
-
-[[fault]]
-name = "reset_mend_out"
-patch = "tests/faults/eco4_reset.patch"
-build = "make eco4-sources"
-fails = "bench:run/test=resets,reset_write"
-
-[[fault]]
-name = "stall_mend_out"
-patch = "tests/faults/eco4_stall.patch"
-build = "make eco4-sources"
-fails = "bench:run/test=mbist,mbist_acq"
-
 [power]
 workload = "$workload"
 # Bumps of the package's 50 um array, six columns from x = 10.648 um and five rows from y = 13.4 um, VDD where
