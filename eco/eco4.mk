@@ -170,3 +170,12 @@ check-spare-rejects: scripts/spare_check.py scripts/spare_cases.py
 	  ! grep -q '^FAIL input: .* spare_01_mux: master AO22x1_ASAP7_75t_L is in none of the LEFs' build/spare_cases/no_lvt.txt; then \
 	  cat build/spare_cases/no_lvt.txt; echo "spare_check.py ran without the masters' LEF (exit $$status)"; exit 1; fi; \
 	echo "no_lvt: exit 2, $$(grep '^FAIL input' build/spare_cases/no_lvt.txt)"
+
+# each level's abstract equals that of release 1.1's layout, whose outline and pins ECO 1 to ECO 3 kept; make
+# rebuilds that layout for it, so this check runs by hand
+.PHONY: check-eco4-abstracts
+check-eco4-abstracts: $(ECO4_SLICE)/spares/views/hn_slice.lef $(ECO4_TOP)/spares/views/erciyes_hn.lef \
+  build/hn_slice/views/hn_slice.lef build/erciyes_hn/views/erciyes_hn.lef
+	@diff -q build/hn_slice/views/hn_slice.lef $(ECO4_SLICE)/spares/views/hn_slice.lef && \
+	  diff -q build/erciyes_hn/views/erciyes_hn.lef $(ECO4_TOP)/spares/views/erciyes_hn.lef && \
+	  echo "both levels' abstracts of release 1.6 equal release 1.1's"
