@@ -7,8 +7,9 @@ patience = 2
 [vars]
 workload = "test=storm"
 
-# 850 MHz grade of the top (specification, 850 MHz grade): ECO 1's patched RTL and bench (eco/, applied under
-# build/), synthesized at the grade's clock, and the grade's own layout with release 1.3's outline and pins
+# 850 MHz grade of the top (specification, 850 MHz grade): the RTL and bench with ECO 1's and ECO 4's patches
+# (eco/, applied under build/), synthesized at the grade's clock, and the grade's own layout with release 1.3's
+# outline and pins
 [files]
 synth = "build/erciyes_hn_850/synth/erciyes_hn.v"
 def = "build/erciyes_hn_850/final/erciyes_hn.def"
@@ -559,7 +560,7 @@ model = ["models/fakeregfile_64x64.v"]
 # the ECO's copy of the buffer model, which can also corrupt marked words for the parity run
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/erciyes_hn_eco1/src/models/fakeregfile_128x64.v"]
+model = ["build/eco4/src/models/fakeregfile_128x64.v"]
 
 # the 850 slice's views from its own layout; its abstract is release 1.3's (specification, 850 MHz grade)
 [[macro]]

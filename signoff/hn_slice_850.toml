@@ -1,8 +1,9 @@
 include = "signoff/hn_slice_850.limits.toml"
 design = "designs/hn_slice_850.json"
 
-# 850 MHz grade of the slice (specification, 850 MHz grade): ECO 1's patched RTL and bench (the slice's files are
-# the release's), synthesized at the grade's clock, and the grade's own layout with release 1.3's outline and pins
+# 850 MHz grade of the slice (specification, 850 MHz grade): the RTL and bench with ECO 1's and ECO 4's patches
+# (eco/, applied under build/), synthesized at the grade's clock, and the grade's own layout with release 1.3's
+# outline and pins
 [files]
 synth = "build/hn_slice_850/synth/hn_slice.v"
 def = "build/hn_slice_850/final/hn_slice.def"
