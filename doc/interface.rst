@@ -236,7 +236,7 @@ is 104 bits. A message is a request body with a destination agent and a parity b
 In a ``SNP_FWD`` and a ``GRANT`` the fields ``txn`` and ``user`` are those of the ``ACQ`` that it answers; in a
 ``SNP_FWD`` ``src`` is that ``ACQ``'s requester. In a ``SNP_INV`` ``src`` is the memory agent, and ``txn`` and
 ``user`` are those of the ``ACQ`` that caused the eviction. A ``RETRY`` repeats the ``ACQ``'s ``src``, ``txn``,
-``line`` and ``user``, with ``dst`` equal to ``src``. Agents 0 to 63 are on this mesh half and 64 to 127 are remote
+``line`` and ``user``, with ``dst`` equal to ``src``, and carries the slice's tag with forward ID 0. Agents 0 to 63 are on this mesh half and 64 to 127 are remote
 agents, whose own IDs on the other die the remap table gives.
 
 Ownership protocol
@@ -269,7 +269,7 @@ forward the line only after it has received it and its own use is complete. The 
 different forwards is free.
 
 The owner table holds two ways for each of 1,024 sets in each slice. A line that misses in a full set evicts a way
-chosen round robin among those that no tracker entry and no request in stage C3 holds. The victim's owner receives
+chosen round robin among those that no tracker entry and no served request ahead in stages C1 to C3 holds. The victim's owner receives
 ``SNP_INV`` and the requester its ``GRANT``, in either order, since they concern different lines. When both ways are
 held, the ``ACQ`` is answered with ``RETRY``. A request for a line that is being evicted is answered with ``RETRY`` until the owner's ``ACK`` for the
 ``SNP_INV`` has arrived.
@@ -277,10 +277,11 @@ held, the ``ACQ`` is answered with ``RETRY``. A request for a line that is being
 A ``RETRY`` is sent when, at the time the request reaches stage C3, the slice lacks the resources that the request
 needs, both ways of the set are held, or the line is under eviction. A request that joins a line's chain needs a free
 forward ID; one that starts a line needs a free tracker entry and a forward ID; one that also evicts needs two of
-each. A request that follows
-one for the same line within two cycles takes the same outcome: it is chained behind it, or retried with it. There
-is no bound on the number of retries of one request while other lines keep the set held; the top testbench reports
-the worst count that it saw.
+each. A forward's ID comes free once it and every older forward of its line have been acknowledged. A request that
+follows a served request for the same line within three cycles is chained behind it. A retried request changes
+nothing for the requests behind it: they are judged as if it had not been sent, so every ``RETRY`` has one of the
+causes above. There is no bound on the number of retries of one request while other lines keep the set held; the top
+testbench reports the worst count that it saw.
 
 Ordering
 --------
@@ -315,8 +316,9 @@ The link is up while both are high.
 This block's sender side (``msnp_up``, ``mrsp_up``, ``drsp_up``) is up from the second cycle after the core reset
 has ended and the slices have cleared their owner tables. Its receiver side, ``dreq_up``, is up under the same
 condition. All four ``*_up`` outputs are low while a memory test runs. ``PORT_EN`` does not take ``dreq`` down: while it
-is clear, ``dreq`` messages fill the ingress buffer and no credit is returned until it is set. The block sees
-``*_peer_up`` through a flop, so it may grant or send in the cycle after the peer's signal falls. The ingress buffer holds 128 requests, so ``dreq_crd`` grants 128
+is clear, ``dreq`` messages fill the ingress buffer and no credit is returned until it is set. The block may still
+grant or send in the cycle after the peer's signal falls, and it counts a credit granted in the first cycle in which
+both signals are high. The ingress buffer holds 128 requests, so ``dreq_crd`` grants 128
 credits after a reset of either end.
 
 Receivers of ``msnp``, ``mrsp`` and ``drsp`` must take messages and return credits without waiting for anything that
@@ -336,10 +338,13 @@ Resets
      - what it clears
      - effect on the rest
    * - ``rst_n``
-     - every flop of the ``clk`` domain: slices, router, merge, buffers, remap table, registers, MBIST controller
+     - every flop of the ``clk`` domain (slices, router, merge, buffers, remap table, registers, MBIST controller)
+       but the register bridge's acknowledge level, which only ``reg_rst_n`` clears
      - every request, forward and buffered message in flight is lost; all four links go down and come up again
        after the owner tables are cleared (256 cycles); a register access waits and completes after the reset; the
-       TAP keeps its state but reads the MBIST status as cleared
+       TAP keeps its state but reads the MBIST status as cleared. A core reset in about the first three
+       ``jtag_tck`` cycles after the Update-DR that starts a memory test may let the test run after the reset, and
+       the links then come up after it (2,828 cycles after the reset)
    * - ``reg_rst_n``
      - the register port bridge, on both sides of the crossing (the ``clk`` side through a synchronizer)
      - an access in progress is abandoned: ``reg_ack`` falls, and a write may or may not have taken place; the core
@@ -348,16 +353,18 @@ Resets
      - the TAP controller and its registers, asynchronously
      - the TAP goes to Test-Logic-Reset; a memory test in progress runs to its end
 
-Each reset is held for at least two cycles of its own clock. The first transfer after a reset is accepted once the
-port's ready, credit or ``*_up`` signal says so; a transfer offered earlier is refused.
+Each reset is held for at least two cycles of its own clock. ``rst_n`` and ``reg_rst_n`` act within five cycles of
+their own clock after they fall, and that clock must run; a transfer taken in those cycles is lost with the rest.
+The first transfer after a reset is accepted once the port's ready, credit or ``*_up`` signal says so; a transfer
+offered earlier is refused.
 
 Register port
 -------------
 
 An access starts when ``reg_req`` rises, with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable until ``reg_ack``
 rises. ``reg_rdata`` is valid while ``reg_ack`` is high. ``reg_req`` then falls and ``reg_ack`` follows. Addresses
-are byte addresses of 32-bit registers; an access to an unmapped or unaligned address reads zero and writes nothing.
-Write data bits above a register's width are ignored, and a write to a counter clears it whatever the data. A clear
+are byte addresses of 32-bit registers; an access to an unmapped or unaligned address reads zero, writes nothing
+and sets no flag. Write data bits above a register's width are ignored, and a write to a counter clears it whatever the data. A clear
 takes precedence over an increment in the same cycle. Where several remap entries hold the same remote ID, the lowest
 entry wins.
 
@@ -390,7 +397,8 @@ entry wins.
      - 0
      - bit 0 ``CFG_REFUSED``: a configuration write arrived while ``PORT_EN`` was set; bit 1 ``REMAP_MISS``: a
        ``dreq`` message came from a remote agent with no remap entry; bit 2 ``PARITY_ERR``: a ``dreq`` request failed its
-       parity check in the ingress buffer and was dropped; bit 8 ``READY``: the owner tables are clear (read only)
+       parity check in the ingress buffer and was dropped; bit 8 ``READY``: the owner tables are clear (read only; it reads 0 from the start of a memory test until the
+       owner tables are cleared after it)
    * - 0x0010 + 4 s
      - ``RETRY_COUNT`` s
      - read, write to clear
@@ -422,7 +430,8 @@ entry wins.
 sets ``CFG_REFUSED``. A ``dreq`` message's ``src`` is replaced by 64 + i of the valid entry i that holds it; a
 message without a matching entry is dropped and sets ``REMAP_MISS`` (an ``ACQ`` so dropped is never answered, and an
 ``ACK`` so dropped does not count in ``DROP_COUNT``). A
-``drsp`` message's ``dst`` (64 + i) is replaced by entry i's remote ID, and its parity is computed afresh.
+``drsp`` message's ``dst`` (64 + i) is replaced by entry i's remote ID, and its parity is computed afresh. A message
+still in the block when ``MEM_AGENT`` or a ``REMAP`` entry is written may carry the old or the new value.
 
 Release 1.2 adds ``PARITY_COUNT`` and reads version 2 in ``ID``. Release 1.1 reads 0x484E0001 in ``ID`` and zero
 at 0x0040, where a write does nothing. Like the other counters, ``PARITY_COUNT`` is cleared by the core reset and kept
