@@ -1037,8 +1037,8 @@ Release 1.6 mends four faults of function that release 1.5 shows at its ports, a
        served twice and an unserved one still completes
 
 The mends and their tests are patches in ``eco/eco4``, applied after ECO 1's to the copies under ``build/eco4``;
-``rtl/`` and ``tb/`` stay release 1.1's. Each new test fails without its mend, which the sign-off's fault entries
-show.
+``rtl/`` and ``tb/`` stay release 1.1's. Each new test fails without its mend: the slice's sign-off fault entries show it for
+the slice's two mends on every whole run, and the run record ECO 4 for the top's.
 
 Layout
 ~~~~~~
@@ -1051,7 +1051,7 @@ bumps. The spare cells of section ECO 3 are then placed into each level's final 
 The abstracts of both levels stay the same as the 850 MHz grade's, so the die takes either. ECO 1's layout stage,
 ECO 2 and ECO 3 on release 1.3's layouts are not needed by this layout and are no longer built; their scripts and
 patches stay in the tree, and release 1.5 builds them. The 850 MHz grade takes the same patches and is laid out
-again.
+again, but has had no whole sign-off of that layout, so it is withdrawn from release 1.6.
 
 Targets
 ~~~~~~~
