@@ -222,3 +222,40 @@ add 7 s to the other lanes, which ended long before it. The one-minute load, sam
 and a maximum of 8.1. The top's function check took 1,091 s against release 1.4's 985 s on this machine kind, with
 the same checks; the difference lies in that check alone, whose bench and mutants did not change, and was not
 traced further.
+
+Release 1.6
+-----------
+
+CI now runs twelve checks on release 1.6's patched copies: both levels' function checks with mutants and coverage
+(``ci-function-erciyes_hn_eco4``, ``ci-function-hn_slice_eco4``), one ``ci-lock`` over every configuration, the spare
+check's bad inputs, the release 1.6 slice placed and proved equal to its RTL, the early sign-off of both levels of
+both grades, and the slice's floorplan checks.
+
+On a clean clone of a5abbb3, with ``CI=true`` and an empty ``HOME``, ``.ci/run`` ran beside the whole sign-off of
+release 1.6's slice and top on the same machine (run record Release 1.6), so the machine was loaded throughout::
+
+   ci-lock                          pass     18s
+   ci-spare-rejects                 pass      8s
+   ci-place-hn_slice_eco4           pass     81s
+   ci-early-erciyes_hn_eco4         pass    153s
+   ci-floorplan-hn_slice_eco4       pass      6s
+   ci-floorplan-rejects             pass      6s
+   ci-early-erciyes_hn_850          FAIL     16s
+   ci-function-hn_slice_eco4        pass    448s
+   ci-equivalence-hn_slice_eco4     pass     40s
+   ci-early-hn_slice_850            pass    259s
+   ci-early-hn_slice_eco4           pass    196s
+   ci-function-erciyes_hn_eco4      pass   3994s
+   checks ended after 3998 s
+   ci: 11 passed, 1 failed
+
+The early check of the 850 top failed because its configuration still named ECO 1's copy of the buffer model, which
+the build no longer makes. With the configuration corrected (commit c25342f), the same check passed on a clean
+clone of c7e320a in its own run. The whole run was not repeated.
+
+The top's function check took 3,994 s, against 1,091 s for release 1.5's, and sets CI's time at about 67 minutes,
+far over the aim of 20, within the limit of 180. Its bench took 1,771 s and its mutants 3,988 s. Most of that is the
+simulator's build of the top testbench: the patched testbench becomes one coroutine of 245,000 lines of C++, built
+at -O1 in about 26 minutes in a run of its own, against 211,000 lines for release 1.5's testbench. The build is
+needed once for the bench, once for coverage and once for the mutants. How much of the time came from the load of
+the sign-off beside it was not measured.
