@@ -8,23 +8,24 @@ tested through its scan chains and its TAP. This document gives what the die's f
 sequence and test program must provide. The ports, messages and registers are specified in the interface document
 (Erciyes-HN interface) and the design in the specification (Erciyes-HN specification).
 
-The block that these notes describe is release 1.5: release 1.3 with spare cells placed into the fill of both
-levels (ECO 3, section Spare cells), which moved no cell and changed no pin or abstract. Its sign-off slacks are within
-3 ps of release 1.3's and its power within 0.01 mW (run record Release 1.5), so the figures below, release 1.3's,
-stand for it, and the spares' own figures are in section Spare cells. Release 1.3 is release 1.2 with ECO 2 at both levels, a timing ECO that
-resizes cells and adds delay cells on the routed databases so that both levels meet setup and hold under the
-router's coupling-aware timer, and that leaves the ports, pins, outline, supply, clock tree, scan chains and the
-place of every earlier cell as they were (run record ECO 2). Release 1.2 is release 1.1 with ECO 1 at the top,
-which adds the ``PARITY_COUNT`` register and version 2 in ``ID`` (run record ECO 1). The figures of timing, power,
-drop, cells and scan are release 1.3's, from the release 1.3 build (run record Release 1.3). The figures of the
-outline, pins, grid, clock tree, hold buffers and cells by kind are those of the release 1.1 layout, which ECO 1 and
-ECO 2 keep, and are named as such. Each figure names the run or file that gave it. The README gives the commits of
-releases 1.5 to 1.1, and release 1.0 is commit 8ebf3bd. "Sign-off, slice" and "sign-off, top" are the whole
-sign-off runs of the release 1.3 build (``signoff run signoff/LEVEL_eco2.toml --record``), and "sign-off, one-slice
-storm" is the top's power and drop run on the ``onestorm`` workload that ``make signoff`` adds. "Flow, slice" and
-"flow, top" are the reports of the flow's final stage (``build/LEVEL/final/reports/summary.txt``) of release 1.1's
-layout. A file name stands for that view or log of the same build. Where a figure of release 1.0 is given for
-comparison, it is named as such.
+The block that these notes describe is release 1.6, which is in sign-off: the RTL with four faults of function mended (specification,
+section ECO 4), laid out afresh at both levels with release 1.3's outline, macro places, pins, pin order, grid and
+bumps, and with spare cells placed into both levels as in release 1.5. Its own figures of timing, power, drop,
+cells and spares so far are in the README and in the run record ECO 4. The figures below come from earlier
+layouts and are named as such: the figures of timing, power, drop, cells and scan are release 1.3's, from the
+release 1.3 build (run record Release 1.3), and those of the outline, pins, grid, clock tree, hold buffers and cells
+by kind are the release 1.1 layout's. The outline, pins, grid, bumps and abstract hold for release 1.6 unchanged
+(``make check-eco4-abstracts``). Release 1.5 is release 1.3
+with spare cells placed into the fill of both levels (ECO 3). Release 1.3 is release 1.2 with ECO 2 at both levels, a
+timing ECO that resizes cells and adds delay cells on the routed databases so that both levels meet setup and hold
+under the router's coupling-aware timer (run record ECO 2). Release 1.2 is release 1.1 with ECO 1 at the top, which
+adds the ``PARITY_COUNT`` register and version 2 in ``ID`` (run record ECO 1). Each figure names the run or file that
+gave it. The README gives the commits of releases 1.6 to 1.1, and release 1.0 is commit 8ebf3bd. "Sign-off, slice"
+and "sign-off, top" are the whole sign-off runs of the release 1.3 build (``signoff run signoff/LEVEL_eco2.toml
+--record``), and "sign-off, one-slice storm" is the top's power and drop run on the ``onestorm`` workload that
+``make signoff`` adds. "Flow, slice" and "flow, top" are the reports of the flow's final stage
+(``build/LEVEL/final/reports/summary.txt``) of release 1.1's layout. A file name stands for that view or log of the
+same build. Where a figure of release 1.0 is given for comparison, it is named as such.
 
 The 850 MHz grade of the block has the same abstract and differs in its timing, power and views, which section
 Speed grades gives. Its figures are named as the grade's.
@@ -354,8 +355,10 @@ bounded likewise. Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and e
 Resets and bring-up
 -------------------
 
-Each domain has its own reset, asserted asynchronously and released through a synchronizer, and can be reset alone.
-Each reset is held for at least two cycles of its own clock. What each does to traffic and to the other domains is
+Each domain has its own reset and can be reset alone. ``jtag_trst_n`` is asserted asynchronously and released
+through a synchronizer. ``rst_n`` and ``reg_rst_n`` pass plain two-flop synchronizers, as the specification's
+Resets section states, so they act only while their own clock runs, a few cycles after they fall. Each reset is
+held for at least two cycles of its own clock. What each does to traffic and to the other domains is
 given in the interface document, section Resets.
 
 A bring-up from power-up runs as follows.
@@ -561,71 +564,27 @@ sign-off command's SDC procedures (``source /opt/signoff/sdc.tcl``), which such 
 Speed grades
 ------------
 
-The block comes in two grades: release 1.3 at 800 MHz (``erciyes_hn`` built from ``hn_slice``) and the 850 MHz
-grade, a new layout of both levels with ``clk`` at 1.176 ns and the same function (specification, section 850 MHz
-grade). Both grades have the same abstract: each level's LEF of the 850 MHz grade equals release 1.3's byte for
-byte (``make check-grade-850-abstracts``), so the outline, the pins and their order, the blocked layers, the bump
-sites and the supply straps are the same, and the die's floorplan, grid and routing take either grade unchanged.
-
-What changes with the grade is the timing and the layout inside the outline. The die takes the grade's GDS,
-netlist, Liberty at each corner, SPEF and SDC, which ``make handoff GRADE=850`` writes into
-``build/handoff-850/`` with a manifest that names the grade. The grade's SDC has ``clk`` at 1,176 ps and bounds the
-crossings and asynchronous inputs by 1,176 ps. The port budgets outside the block stay as they are in picoseconds
-(500 ps on the mesh ports, 625 ps on the die-to-die ports), so the die's side of each port path is unchanged and
-the block keeps 74 ps less inside. A die built for 850 MHz must run its own side of the mesh and die-to-die paths
-at the same budgets, and its clock tree must meet the same insertion and skew at the ``clk`` pin.
-
-Power and drop change with the clock. The grade's release build (run record Release 1.4) gives these figures at
-the storms, beside release 1.3's from its release build (run record Release 1.3):
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.3, 800 MHz
-     - 850 MHz grade
-   * - slice power at the slice storm
-     - 31.729 mW
-     - 33.010 mW (25.918 mW of it in the memories, 2.023 mW in the clock tree, 0.668 mW leakage)
-   * - block power at the even storm
-     - 154.475 mW
-     - 160.927 mW (156.919 mW of it in the slices and the die-to-die buffers)
-   * - block power at the one-slice storm
-     - 154.4 mW
-     - 160.81 mW
-   * - slice's own static drop, VDD and VSS
-     - 0.365%
-     - 0.381% and 0.378%
-   * - top's static drop at its cells, VDD (VSS)
-     - 1.035% (0.999%)
-     - 1.081% (1.044%)
-   * - worst sum at a slice's pins, at peak (1.25 x peak)
-     - 0.939% (1.174%) at ``u_slice0``
-     - 0.979% (1.224%) at ``u_slice0``
-
-The power and drop grow by about 4%, less than the clock's 6.3%: the dynamic parts rise with the clock, while
-leakage and the memories' fixed figures of the specification stay (specification, section 850 MHz grade, which
-expected about 33.5 mW and 164 mW). Every figure stays within
-its share (slice 0.6%, top 1.8%, sum 2.4% at peak and 3% at 1.25 times peak) under both storms, so the die's grid
-and bumps take the grade as they take release 1.3. The package and the die's own share of the 3% shrink by the
-difference, 0.05 points at peak. Both storms give the same drop within 0.01 mV at every point, since sign-off counts
-each slice at the power of its own run under either.
+Release 1.6 is built for 800 MHz only. The 850 MHz grade of release 1.4 (``clk`` at 1.176 ns, the same abstract)
+has the four faults that release 1.6 mends, and is withdrawn. ``make GRADE=850`` lays the grade out again from the
+mended RTL, with release 1.3's outlines and pins, and each level's abstract equals release 1.6's
+(``make check-grade-abstracts``), but that layout has had no whole sign-off and is not for integration. The grade's
+power, drop and port figures of release 1.4 are in the release notes.
 
 Spare cells
 -----------
 
-Release 1.5 holds spare cells at both levels of the 800 MHz product, so that a later change of function can be
-made in metal alone (specification, section ECO 3). They were placed into the fill of release 1.3's routed layouts
-without moving a cell, so every other figure of release 1.3 holds, and the abstracts of both levels are unchanged.
+Release 1.6 holds spare cells at both levels, so that a later change of function can be made in metal alone
+(specification, section ECO 3). They were placed into the fill of each level's final layout by the stage and plan
+of release 1.5, without moving a cell, and the abstracts of both levels are unchanged.
 
 Each cluster holds a two-input NAND and NOR, an AOI21 and an OAI21, an inverter and a buffer (LVT, drive x1 or x2),
 a two-input multiplexer built from an AO22 and a select inverter, a delay cell for hold fixes (``HB2xp67``, RVT), a
 scan flop (``SDFHx1``, RVT), and a low and a high tie. The slice has 32 clusters (384 cells) and the top 41 (492
-cells), 1.38% and 1.84% of each level's cells with a function, so the block holds 2,028 spare cells with its four
+cells), 1.37% and 1.81% of each level's cells with a function, so the block holds 2,028 spare cells with its four
 slices. They lie on a 32 um checkerboard over the standard-cell rows, with extra clusters at the densest spot of the
 tracker, the collapse unit, the egress choice, the register block, the router and the merge, and beside the
-memories. Every cell with a function has a spare of each kind within 20 um of wire run (worst 19.74 um at the slice
-and 19.06 um at the top, ``make spare-check``). The pictures of the run record ECO 3 frame every cluster.
+memories. Every cell with a function has a spare of each kind within 20 um of wire run (worst 19.36 um at the slice
+and 19.74 um at the top, ``make spare-check``). The pictures of the run record ECO 4 frame every cluster.
 
 Every spare input is held by its cluster's low tie (``spare_NN_low``), and every output is open. The flops' clock,
 data, scan enable and scan input are tied low, so they never toggle, and they are on no clock tree and no scan
@@ -674,10 +633,8 @@ Known limits
   of tracker entries in a narrow state, and no run of either testbench sees the few cycles by which an entry comes
   free late. Both survive again in the mutants checks of the release 1.3 build's runs (sign-off, top and
   sign-off, slice).
-- ECO 1 leaves 18 gates of release 1.1 in place with no load on their outputs: the old cones of read data bits 0 and
-  1, which the new ``ID`` constant changes and which take new cones from synthesis. No cell of release 1.1 may be
-  removed by the ECO. Their inputs still follow the register block's state, and their power is part of release
-  1.2's figure at the storm (154.469 mW, sign-off of the release 1.2 build).
+- ECO 1 left 18 gates of release 1.1 in place with no load on their outputs in releases 1.2 to 1.5. Release 1.6 is
+  synthesized afresh from the patched RTL, so they are gone.
 - The pending list of sign-off (``signoff/pending``) holds one row of the project's own, the slice's power miss
   at the storm (``release_1_1_slice_power_mw``; release 1.1 named it ``release-1.1:slice_power_mw``). No check of either level is left open there, and no row starts
   with ``tool:``.
@@ -685,36 +642,29 @@ Known limits
   repair through a spare at the reach limit costs 67 to 100 ps at SS behind a weak driver, and how many paths of
   each unit have that slack left, with and without coupling, has not been counted. The spare flops power up in an
   unknown state, which nothing reads.
-- The 850 MHz grade's layouts (release 1.4) hold no spare cells: a change of function in that grade needs new base
-  layers at both levels. Only the 800 MHz product of release 1.5 has them (section Spare cells).
+- The 850 MHz grade is withdrawn: release 1.4 has the faults that release 1.6 mends, and the grade's layout of the
+  mended RTL has passed sign-off's slack check but has had no whole sign-off (section Speed grades). That layout
+  holds no spare cells.
 - The memories have no layout in the kit, so both GDS files hold them as empty cells, to be replaced by their own
   layouts.
 - The timing models leave out path exceptions with ``-to`` or ``-through`` (the crossings' ``set_max_delay``), so
   they time those paths tighter than the SDC does. The netlist, SPEF and SDC give the exact figures.
 - The SPEF files of the three corners are one extraction.
-- Sign-off times both levels without crosstalk. Release 1.3 (ECO 2) repairs both levels under the router's
-  coupling-aware timer, and ``make signoff`` runs that estimate on both final layouts in ``func`` and ``shift``,
-  failing on any miss (run record ECO 2). The estimate covers the delay that switching neighbours add to late edges
+- Sign-off times both levels without crosstalk. Release 1.6's layout flow repairs both levels under the router's
+  coupling-aware timer from placement on, and ``make signoff`` runs that estimate on both final layouts in ``func``
+  and ``shift``, failing on any miss (run record ECO 4). The estimate covers the delay that switching neighbours add to late edges
   and take from early ones, on every net of each level's own layout, at SS and FF from one extraction. It does not
   cover noise on quiet nets (glitches on resets, enables or scan controls), coupling onto the clock nets beyond what
   the tree's own delays show, wires of one level beside wires of the other (top wires in the channels beside slice
   wires, or top M7 over slice M6), or a path through a slice pin as one path: the top reads the slice from its
   Liberty views, which are written without coupling, and the slice reads the top through its port budgets. Flat
-  timing across the levels is without coupling. The repair aims at 10 ps of setup and 2 ps of hold under coupling,
+  timing across the levels is without coupling. The repair aims at 10 ps of setup and 5 ps of hold under coupling,
   which is all the margin these effects have.
-- The router's own cures against coupling stay off in the release layouts. The next full layout of either level
-  will run its flow with the router's coupling-aware timer and the cures on from global placement, as the trial on
-  the slice did (run record Coupling cures trial: setup and hold met under coupling at routing for 573 more cells),
-  so that coupling is repaired in the flow rather than by an ECO.
-- The 850 MHz grade holds hold at FF by +5.5 ps at the slice (the write data pin of an owner bank, which needs 50 ps
-  of hold) and +6.1 ps at the top, against the grade's goal of +5 ps, and flat timing reads the same +5.5 ps. Under
-  coupling the grade keeps +2.1 ps at the slice and +2.3 ps at the top at FF. Hold repair in the grade aims at 0 ps
-  with the coupling-aware timer on and mends only the ends that miss, so these are its whole margin (run record
-  850 MHz grade).
-- The grade's top has 857 hold buffers against release 1.3's 678, within its 2,000, and the slice 405 against 494.
-- Sign-off's ``rtl`` check at the slice, in both grades, rests 18 of its 17,147 compare points on 20,000 random
-  cycles rather than a proof (``req_ready``, bits of ``u_egr.fwd_data`` and of the egress slots' messages; sign-off,
-  slice of the grade's release build). The check passes, and the ``equiv`` check proves the layout's netlist equal
+- The router's own cures against coupling are on in the slice's layout flow and off at the top, where without timing
+  windows they buffer every net into the slices (specification, section 850 MHz grade, Flow).
+- Sign-off's ``rtl`` check at the slice rests 18 of its 17,147 compare points on 20,000 random cycles rather than a
+  proof (``req_ready``, bits of ``u_egr.fwd_data`` and of the egress slots' messages; the whole sign-off of release
+  1.6's slice). The check passes, and the ``equiv`` check proves the layout's netlist equal
   to the synthesized one, but that part of the RTL-to-netlist comparison is a simulation, not a proof.
 - The constraints time the ``func`` and ``shift`` modes only. Capture, with ``test_mode`` high and ``scan_en`` low,
   has no mode of its own.

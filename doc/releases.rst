@@ -1,10 +1,37 @@
 Release notes
 =============
 
-Erciyes-HN has been released six times. Release 1.5 is the 800 MHz product, release 1.3 with spare cells, and
-release 1.4 is the 850 MHz grade of the same block with the same abstract. Every release still builds. ``make``
-rebuilds release 1.1's slice and release 1.2's top unchanged as the starts of ECO 2, and release 1.3's layouts
-unchanged as the starts of ECO 3. The RTL was frozen at commit 70aeb7f.
+Erciyes-HN has been released six times, and release 1.6, which mends four faults of function of all earlier
+releases, is in sign-off. Release 1.4, the 850 MHz grade, has the same faults and is withdrawn; its layout of the
+mended RTL has had no whole sign-off. ``make`` builds
+release 1.6, and earlier releases build at their own commits. The RTL was frozen at commit 70aeb7f, and every change
+since is a patch in ``eco/``.
+
+Release 1.6
+-----------
+
+Release 1.6 is in sign-off and not yet released. It mends four faults of function that release 1.5 shows at its
+ports (specification, section ECO 4; run record ECO 4):
+
+- requests for one line were retried for as long as they came at most three cycles apart, because a request took the
+  retry of a same-line request ahead, and the set compare counted a retried request's way and victim;
+- a slice stopped taking requests after an owner write had waited 16 cycles;
+- ``drsp`` could send in the second cycle after ``drsp_peer_up`` fell;
+- a core reset just after a register write made the core execute the write again.
+
+The mends and their tests are patches in ``eco/eco4``, applied after ECO 1's. Both levels are laid out afresh from
+the patched copy with the 850 MHz grade's flow at 1.25 ns, release 1.3's outlines, pins, grid and bumps, and the
+spare cells of release 1.5; both abstracts equal release 1.1's (``make check-eco4-abstracts``, on the working
+build). ECO 1's layout stage, ECO 2 and ECO 3 on release 1.3's layouts are no longer built; they build release 1.5
+at commit 24825d2.
+
+On a clean clone of a5abbb3, ``make`` built both grades and ``make signoff`` gave SIGNOFF PASS at ``hn_slice_eco4``
+(29 passed: setup +108.0 ps, hold +9.6 ps at FF, 31.794 mW, drop 0.365%). The top's whole run had passed 16 checks
+(setup +89.6 ps, hold +5.9 ps at FF) and not ended when this was written, so release 1.6 is not signed off.
+
+The 850 MHz grade takes the same patches (``make GRADE=850``). Its new layout passed the early checks and
+sign-off's slack check (top: setup +59.6 ps, hold +8.6 ps at FF, after its hold repair was raised to 3 ps), but no
+whole sign-off, so the grade is withdrawn until one passes.
 
 Release 1.5
 -----------

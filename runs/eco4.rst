@@ -2,8 +2,13 @@ ECO 4
 =====
 
 ECO 4 mends four faults of function that release 1.5 shows at its ports (specification, section ECO 4) and lays the
-mended RTL out afresh at both levels. The figures of the layout stages below come from the working build at 8
-threads; sign-off's figures are in run record Release 1.6, whose clean build gave the same final layouts.
+mended RTL out afresh at both levels. The figures of the layout stages below come from the working build, whose final
+DEF files equal those of a clean clone's build at a5abbb3 (slice ``e5789b755826adca``, top ``d817f551f43526aa``,
+SHA-256, first 16 digits). On that clean build ``make signoff`` gave SIGNOFF PASS at ``hn_slice_eco4`` (29 passed:
+setup +108.0 ps, hold +33.8 ps at SS and +9.6 ps at FF, 31.794 mW, drop 0.365%, mutants 93.3% and 100%, both
+coverages 100%). The top's whole run had passed lock, placement, size, structure, grid, design, equiv, crossings,
+lvs, macros, parasitics, electrical, slack (setup +89.6 ps, hold +5.9 ps at FF), corners, rtl and power, and had not
+ended, when this record was written; its bench, coverage and mutants passed in CI on the same inputs.
 
 Faults and mends
 ----------------
@@ -181,6 +186,10 @@ into each final layout with the same stage and plan.
    * - worst reach of any kind
      - 19.36 um
      - 19.74 um
+
+The pictures ``runs/release16_hn_slice.png`` and ``runs/release16_erciyes_hn.png`` show both final layouts with
+their spares, and ``runs/eco4_slice_spares.png`` and ``runs/eco4_top_spares.png`` frame every spare cluster (working
+build; ``make eco4-pictures``).
 
 The top's worst setup path runs from ``drsp_peer_up`` into the read enable of the egress buffer's register file,
 which the link mend put there (+89.6 ps in sign-off). Both levels' abstracts equal the 850 MHz grade's
