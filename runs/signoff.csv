@@ -189,6 +189,45 @@ erciyes_hn_eco3,setup_slack_ns,0.145156
 erciyes_hn_eco3,synth_cells,21871
 erciyes_hn_eco3,timed_endpoints,42161
 erciyes_hn_eco3,wire_length_um,310814
+erciyes_hn_eco4,bench_ack_alternation0_dreq,300
+erciyes_hn_eco4,bench_ack_alternation1_dreq,300
+erciyes_hn_eco4,bench_ack_alternation2_dreq,300
+erciyes_hn_eco4,bench_ack_alternation3_dreq,300
+erciyes_hn_eco4,bench_cycles,7400
+erciyes_hn_eco4,bench_dreq_per_kcycle,1000
+erciyes_hn_eco4,bench_drsp_hold_mreq_per_kcycle,1000
+erciyes_hn_eco4,bench_evicting_line_retries,24
+erciyes_hn_eco4,bench_fill_chain_retries,24
+erciyes_hn_eco4,bench_fill_tracker_retries,1901
+erciyes_hn_eco4,bench_heavy_evictions,119
+erciyes_hn_eco4,bench_heavy_retries,4011
+erciyes_hn_eco4,bench_mbist_start_to_fall_cycles,37
+erciyes_hn_eco4,bench_mreq_per_kcycle,1000
+erciyes_hn_eco4,bench_onestorm_dreq_per_kcycle,607
+erciyes_hn_eco4,bench_onestorm_mreq_per_kcycle,589
+erciyes_hn_eco4,bench_onestorm_retries,2105
+erciyes_hn_eco4,bench_random_evictions,134
+erciyes_hn_eco4,bench_random_forwards,1620
+erciyes_hn_eco4,bench_random_retries,2104
+erciyes_hn_eco4,bench_retry_total,144
+erciyes_hn_eco4,bench_retry_worst,144
+erciyes_hn_eco4,bench_storm_from_ns,3994
+erciyes_hn_eco4,bench_storm_retries,0
+erciyes_hn_eco4,bench_storm_to_ns,6494
+erciyes_hn_eco4,bench_up_after_reset_cycles,264
+erciyes_hn_eco4,cell_area_um2,5506.66
+erciyes_hn_eco4,core_area_um2,11778.2
+erciyes_hn_eco4,die_area_um2,61529.9
+erciyes_hn_eco4,excepted_endpoints,456
+erciyes_hn_eco4,exceptions,28
+erciyes_hn_eco4,hold_slack_ns,0.00586
+erciyes_hn_eco4,max_delays_ns,1.25
+erciyes_hn_eco4,period_ns,1.25
+erciyes_hn_eco4,power_mw,154.907
+erciyes_hn_eco4,setup_slack_ns,0.089636
+erciyes_hn_eco4,synth_cells,21849
+erciyes_hn_eco4,timed_endpoints,42161
+erciyes_hn_eco4,wire_length_um,298002
 hn_slice,bench_credit_blocked0_req_per_kcycle,996
 hn_slice,bench_credit_blocked1_req_per_kcycle,996
 hn_slice,bench_credit_blocked2_req_per_kcycle,996
@@ -281,3 +320,28 @@ hn_slice_eco3,setup_slack_ns,0.07849
 hn_slice_eco3,synth_cells,24545
 hn_slice_eco3,timed_endpoints,23174
 hn_slice_eco3,wire_length_um,219643
+hn_slice_eco4,bench_credit_blocked0_req_per_kcycle,996
+hn_slice_eco4,bench_credit_blocked1_req_per_kcycle,996
+hn_slice_eco4,bench_credit_blocked2_req_per_kcycle,996
+hn_slice_eco4,bench_entry_release_cycles,4
+hn_slice_eco4,bench_fourbank_fwd_per_kcycle,494
+hn_slice_eco4,bench_fwd_latency_cycles,5
+hn_slice_eco4,bench_fwd_per_kcycle,1000
+hn_slice_eco4,bench_hotline_fwd_per_kcycle,1000
+hn_slice_eco4,bench_hotline_outstanding_peak,16
+hn_slice_eco4,bench_onebank_fwd_per_kcycle,100
+hn_slice_eco4,bench_req_per_kcycle,1000
+hn_slice_eco4,bench_retry_worst,6
+hn_slice_eco4,bench_storm_inflight_peak,21
+hn_slice_eco4,cell_area_um2,4487.59
+hn_slice_eco4,core_area_um2,11559.3
+hn_slice_eco4,die_area_um2,11617.3
+hn_slice_eco4,excepted_endpoints,0
+hn_slice_eco4,exceptions,4
+hn_slice_eco4,hold_slack_ns,0.009553
+hn_slice_eco4,period_ns,1.25
+hn_slice_eco4,power_mw,31.7937
+hn_slice_eco4,setup_slack_ns,0.107993
+hn_slice_eco4,synth_cells,24449
+hn_slice_eco4,timed_endpoints,23174
+hn_slice_eco4,wire_length_um,224322
