@@ -8,10 +8,10 @@ tested through its scan chains and its TAP. This document gives what the die's f
 sequence and test program must provide. The ports, messages and registers are specified in the interface document
 (Erciyes-HN interface) and the design in the specification (Erciyes-HN specification).
 
-The block that these notes describe is release 1.6, which is in sign-off: the RTL with four faults of function mended (specification,
+The block that these notes describe is release 1.6: the RTL with four faults of function mended (specification,
 section ECO 4), laid out afresh at both levels with release 1.3's outline, macro places, pins, pin order, grid and
 bumps, and with spare cells placed into both levels as in release 1.5. Its own figures of timing, power, drop,
-cells and spares so far are in the README and in the run record ECO 4. The figures below come from earlier
+cells and spares are in the README and in the run record Release 1.6. The figures below come from earlier
 layouts and are named as such: the figures of timing, power, drop, cells and scan are release 1.3's, from the
 release 1.3 build (run record Release 1.3), and those of the outline, pins, grid, clock tree, hold buffers and cells
 by kind are the release 1.1 layout's. The outline, pins, grid, bumps and abstract hold for release 1.6 unchanged
@@ -620,19 +620,19 @@ Known limits
   hold buffers in release 1.1, 382 of them in front of the memories and 12 on scan links. Sign-off's size check
   counts the synthesized cells without buffers and ties, 21,865 at the top against the 34,000 of its limits
   (sign-off, top).
-- A scan load takes 1,713 shift cycles, 17.1 us at 10 ns. Release 1.1's chains are balanced, the sixteen through
-  the slices at 1,678 flops each and the top's other three ``clk`` chains at 1,675 or 1,676, and ECO 1 adds its 35
-  flops to chain 12, which holds 1,713. Chain 18 on ``reg_clk`` holds 38 (``make scan-sim-erciyes_hn``, table in
-  section Test).
-- The slice's power at the storm is 31.729 mW in release 1.3 (sign-off, slice; 31.727 mW in release 1.1) against
-  release 1.0's 31.697 mW. Release 1.1 asks for lower power at peak at both levels, and its top met it (154.4 mW
+- A scan load of release 1.6 takes 1,681 shift cycles, 16.8 us at 10 ns: the sixteen chains through the slices
+  hold 1,679 to 1,681 flops, the top's other three ``clk`` chains 1,676 or 1,677, and chain 18 on ``reg_clk`` 38
+  (``make check-floorplan-erciyes_hn_eco4`` on the release 1.6 build). In releases 1.2 to 1.5 ECO 1's 35 flops made
+  chain 12 the longest, at 1,713 (``make scan-sim-erciyes_hn``, table in section Test).
+- The slice's power at the storm is 31.794 mW in release 1.6 (its whole sign-off) and was 31.729 mW in release 1.3
+  (sign-off, slice; 31.727 mW in release 1.1), against release 1.0's 31.697 mW. Release 1.1 asks for lower power at peak at both levels, and its top met it (154.4 mW
   against 154.5 mW) while its slice missed it by 0.031 mW, and misses it by 0.032 mW after ECO 2. The miss is listed
   in sign-off's pending list (run record Slice power at the storm).
 - Two surviving mutants change what the ports can see and are listed as misses (run record Surviving mutants of the
   top testbench): mutant 95 of the top's check and mutant 19 of the slice's. Each reorders the retirement of one pair
   of tracker entries in a narrow state, and no run of either testbench sees the few cycles by which an entry comes
   free late. Both survive again in the mutants checks of the release 1.3 build's runs (sign-off, top and
-  sign-off, slice).
+  sign-off, slice) and of release 1.6's whole runs.
 - ECO 1 left 18 gates of release 1.1 in place with no load on their outputs in releases 1.2 to 1.5. Release 1.6 is
   synthesized afresh from the patched RTL, so they are gone.
 - The pending list of sign-off (``signoff/pending``) holds one row of the project's own, the slice's power miss

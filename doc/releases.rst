@@ -1,17 +1,19 @@
 Release notes
 =============
 
-Erciyes-HN has been released six times, and release 1.6, which mends four faults of function of all earlier
-releases, is in sign-off. Release 1.4, the 850 MHz grade, has the same faults and is withdrawn; its layout of the
-mended RTL has had no whole sign-off. ``make`` builds
-release 1.6, and earlier releases build at their own commits. The RTL was frozen at commit 70aeb7f, and every change
-since is a patch in ``eco/``.
+Erciyes-HN has been released seven times. Release 1.6, the last, mends four faults of function of all earlier
+releases. Release 1.4, the 850 MHz grade, has the same faults and is withdrawn; its layout of the mended RTL has had
+no whole sign-off. ``make`` builds release 1.6, and earlier releases build at their own commits. The RTL was
+frozen at commit 70aeb7f, and every change since is a patch in ``eco/``.
 
 Release 1.6
 -----------
 
-Release 1.6 is in sign-off and not yet released. It mends four faults of function that release 1.5 shows at its
-ports (specification, section ECO 4; run record ECO 4):
+Release 1.6 is commit 42dfc6d, whose build inputs are those of commit a5abbb3. The commits after a5abbb3 change
+the documents, the README, ``runs/``, the sign-off record rows (committed in 42dfc6d), the pending row's text, a
+check run by hand and the 850 MHz grade's configurations, none of which changes a built file of the 800 MHz
+product. It mends four faults of function that release 1.5 shows at its ports (specification, section ECO 4; run
+records ECO 4 and Release 1.6):
 
 - requests for one line were retried for as long as they came at most three cycles apart, because a request took the
   retry of a same-line request ahead, and the set compare counted a retried request's way and victim;
@@ -25,9 +27,13 @@ spare cells of release 1.5; both abstracts equal release 1.1's (``make check-eco
 build). ECO 1's layout stage, ECO 2 and ECO 3 on release 1.3's layouts are no longer built; they build release 1.5
 at commit 24825d2.
 
-On a clean clone of a5abbb3, ``make`` built both grades and ``make signoff`` gave SIGNOFF PASS at ``hn_slice_eco4``
-(29 passed: setup +108.0 ps, hold +9.6 ps at FF, 31.794 mW, drop 0.365%). The top's whole run had passed 16 checks
-(setup +89.6 ps, hold +5.9 ps at FF) and not ended when this was written, so release 1.6 is not signed off.
+On a clean clone of a5abbb3, ``make`` built both grades, and the steps of ``make signoff`` gave SIGNOFF PASS at
+``hn_slice_eco4`` (29 passed: setup +108.0 ps, hold +9.6 ps at FF, 31.794 mW, drop 0.365%, both fault entries
+caught) and at ``erciyes_hn_eco4`` (29 passed: setup +89.6 ps, hold +5.9 ps at FF, 154.907 mW, drop 1.034%), and
+every check of the project's own passed. The top's whole run was ended once by the machine and run again from its
+start on the same build (run record Release 1.6).
+The release runs, ``signoff run --release`` on the same build at 42dfc6d, gave SIGNOFF PASS at both levels (30
+passed each), with the record rows compared.
 
 The 850 MHz grade takes the same patches (``make GRADE=850``). Its new layout passed the early checks and
 sign-off's slack check (top: setup +59.6 ps, hold +8.6 ps at FF, after its hold repair was raised to 3 ps), but no

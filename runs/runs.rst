@@ -388,3 +388,23 @@ setup at SS in ps (ideal clocks before the clock tree), hold is the worst hold s
      - 0
      - 0
      - slice 4,460.9, top 5,452.7
+   * - ECO 4
+     - slice, top from the patched copy
+     - a new layout of both levels with the 850 MHz grade's flow at 1.25 ns, then ECO 3's spares; flow's final
+       stage
+     - 0 (slice +98.6, top +80.4 in the flow's timer)
+     - 0
+     - +8.2, +6.9 (FF)
+     - 0
+     - 0 router violations
+     - slice 28,403 cells, top 27,638, the spares counted
+   * - Release 1.6
+     - slice, top after ECO 4
+     - clean clone's ``make`` and the steps of ``make signoff``, every step passed (the top's whole run once ended by
+       the machine and run again); release runs, SIGNOFF PASS
+     - 0 (slice +108.0, top +89.6; with coupling +41.9, +41.4)
+     - 0
+     - +9.6, +5.9 (FF); with coupling +5.6, +5.3
+     - 0
+     - 0
+     - slice 4,487.6, top 5,506.7

@@ -12,14 +12,13 @@ function can be made in metal alone.
 
 ## Releases
 
-Release 1.6, in sign-off, is the 800 MHz product: the RTL with four faults of function mended (specification,
-section ECO 4), laid out afresh at both levels with release 1.3's outlines, pins and grid, and with spare cells
-placed into both levels as in release 1.5. Each release's figures are in the release notes (see
-[doc/releases.rst](doc/releases.rst)).
+Release 1.6 is the 800 MHz product: the RTL with four faults of function mended (specification, section ECO 4),
+laid out afresh at both levels with release 1.3's outlines, pins and grid, and with spare cells placed into both
+levels as in release 1.5. Each release's figures are in the release notes (see [doc/releases.rst](doc/releases.rst)).
 
 | release | commit | what changed | run record |
 |---|---|---|---|
-| 1.6 (in sign-off) | not yet released | ECO 4: four faults of function mended, a new layout of both levels with spares | [ECO 4](runs/eco4.rst) |
+| 1.6 | 42dfc6d (build inputs of a5abbb3) | ECO 4: four faults of function mended, a new layout of both levels with spares | [Release 1.6](runs/release16.rst), [ECO 4](runs/eco4.rst) |
 | 1.5 | 24825d2 (build inputs of 4f97654) | ECO 3 at both levels, spare cells for metal-only changes | [Release 1.5](runs/release15.rst), [ECO 3](runs/eco3.rst) |
 | 1.4 | 235e6c1 (build inputs of 73f3716) | the 850 MHz grade, a new layout with `clk` at 1.176 ns; withdrawn | [Release 1.4](runs/release14.rst), [850 MHz grade](runs/grade850.rst) |
 | 1.3 | d8c3863 (build inputs of e433114) | ECO 2 at both levels, a timing ECO for setup and hold under coupling | [Release 1.3](runs/release13.rst), [ECO 2](runs/eco2.rst) |
@@ -27,13 +26,12 @@ placed into both levels as in release 1.5. Each release's figures are in the rel
 | 1.1 | b54643e | shorter scan chains, fewer hold buffers and cells | [Release 1.1](runs/release11.rst) |
 | 1.0 | 8ebf3bd | the first release | [Release 1.0](runs/release.rst) |
 
-Release 1.6 is not signed off yet. On a clean clone (commit a5abbb3) `make` built both grades, and `make signoff`
-gave SIGNOFF PASS at `hn_slice_eco4` (29 passed). The whole sign-off of `erciyes_hn_eco4` was still running when
-this was written: its lock, placement, size, structure, grid, design, equiv, crossings, lvs, macros, parasitics,
-electrical, slack, corners, rtl and power checks had passed, and bench, coverage, mutants, gatesim, drc, ir and the
-project's own checks of `make signoff` had not ended. CI's run of the top's bench, coverage and mutants passed on
-the same inputs. Until the top's whole run passes, release 1.5, which has the four faults, is the last signed-off
-release.
+Release 1.6 is signed off. On a clean clone of a5abbb3, `make` built both grades, and the steps of `make signoff`
+gave SIGNOFF PASS at `hn_slice_eco4` (29 passed) and at `erciyes_hn_eco4` (29 passed), and every check of the
+project's own passed. The top's whole run was ended once by the machine and was run again from its start, and the
+steps after it ran one by one with the same commands (run record Release 1.6).
+The release runs (`signoff run --release`) then gave SIGNOFF PASS at both levels (30 passed each) on the same build
+at 42dfc6d, with the committed record rows compared.
 
 The 850 MHz grade is withdrawn. Release 1.4 has the four faults, and the grade's layout of the mended RTL
 (`make GRADE=850`, with the same patches) has passed its early checks and sign-off's slack check (setup +59.6 ps,
@@ -45,22 +43,22 @@ them: they build release 1.5 at commit 24825d2. ECO 1's RTL and bench patches ar
 
 ## Targets and measured results
 
-Release 1.6's figures come from its clean build: the slice's from its whole sign-off, the top's from the checks of
-its whole run that had ended, and the spares from `make spare-check` on the working build, whose layouts are the
-same files.
+Release 1.6's figures come from its clean build: both levels' whole sign-off runs and the own checks of `make
+signoff` (run record Release 1.6).
 
 | target (specification) | limit | release 1.6, slice | release 1.6, top |
 |---|---|---|---|
 | core clock `clk` | 800 MHz (1.25 ns), setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | +108.0 ps | +89.6 ps |
-| hold | no negative slack at SS and FF, 8 ps uncertainty | +33.8 ps SS, +9.6 ps FF | +5.9 ps FF |
-| scan shift | 100 MHz in mode `shift` | +6.59 ns setup | met |
-| power at peak | - (grid plan estimate 221 mW) | 31.794 mW | not yet reported |
-| static drop, slice | 0.6% at peak | 0.365% | - |
-| cells | about 25,000 a slice and 17,000 at the top, 117,000 placed | 24,449 synthesized, 28,403 placed | 27,638 placed (flow's final stage) |
+| hold | no negative slack at SS and FF, 8 ps uncertainty | +33.8 ps SS, +9.6 ps FF | +34.3 ps SS, +5.9 ps FF |
+| scan shift | 100 MHz in mode `shift` | +6.59 ns setup | +0.97 ns setup |
+| power at peak | - (grid plan estimate 221 mW) | 31.794 mW | 154.907 mW, the block with four slices |
+| static drop | 0.6% at the slice and 1.8% at the top, at peak | 0.365% | 1.034%, 1.035% under the one-slice storm |
+| cells | about 25,000 a slice and 17,000 at the top, 117,000 placed | 24,449 synthesized, 28,403 placed | 21,849 synthesized, 27,638 placed; 141,250 in the block |
 | spare cells | 0.5% to 2% of the cells, each kind within 20 um of every cell | 384 (1.37%), worst 19.36 um | 492 (1.81%), worst 19.74 um |
-| latency and rates (slice bench) | at most 7 cycles; one request and one forward a cycle | 5 cycles; 1,000 and 1,000 per 1,000 cycles | - |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 93.3% and 100% | passed in CI |
-| DRC, LVS | no class of error beyond a stock block's | pass | LVS pass, DRC not yet reported |
+| latency and rates (benches) | at most 7 cycles; one request and one forward a cycle | 5 cycles; 1,000 and 1,000 per 1,000 cycles | 1,000 `mreq` and 1,000 `dreq` per 1,000 cycles |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 and 20 of 20 | 99.6% and 98.9%; 27 of 30 and 16 of 20 |
+| timing under coupling | no negative slack (the project's estimate) | +41.9 ps setup, +5.6 ps hold at FF | +41.4 ps setup, +5.3 ps hold at FF |
+| DRC, LVS | no class of error beyond a stock block's | pass | pass |
 
 ## Building and testing
 
@@ -85,10 +83,10 @@ floorplan and scan targets. The checks run side by side
 
 ## Open items
 
-- The top's whole sign-off of release 1.6 and the project's own checks of `make signoff` on it have not ended yet,
-  so release 1.6 is not signed off.
 - The 850 MHz grade is withdrawn until its layout of the mended RTL passes a whole sign-off.
 - Sign-off's pending list (`signoff/pending`) holds one row of the project's own: the slice's power at the storm,
   31.794 mW in release 1.6 against release 1.0's 31.697 mW, a miss of release 1.1's target (run record Slice power
   at the storm).
+- CI takes about 67 minutes, against the aim of 20 minutes in the requirements (CI section): the top's function
+  check sets the time, and its testbench's simulator build alone takes about 26 minutes (run record CI run time).
 - What remains weak is listed in the integration notes, section Known limits, and in the run record ECO 4.
