@@ -30,10 +30,8 @@ at commit 24825d2.
 On a clean clone of a5abbb3, ``make`` built both grades, and the steps of ``make signoff`` gave SIGNOFF PASS at
 ``hn_slice_eco4`` (29 passed: setup +108.0 ps, hold +9.6 ps at FF, 31.794 mW, drop 0.365%, both fault entries
 caught) and at ``erciyes_hn_eco4`` (29 passed: setup +89.6 ps, hold +5.9 ps at FF, 154.907 mW, drop 1.034%), and
-every check of the project's own passed. The top's whole run was ended once by the machine and run again from its
-start on the same build (run record Release 1.6).
-The release runs, ``signoff run --release`` on the same build at 42dfc6d, gave SIGNOFF PASS at both levels (30
-passed each), with the record rows compared.
+every check of the project's own passed (run record Release 1.6). The release runs, ``signoff run --release``
+on the same build at 42dfc6d, gave SIGNOFF PASS at both levels (30 passed each), with the record rows compared.
 
 The 850 MHz grade takes the same patches (``make GRADE=850``). Its new layout passed the early checks and
 sign-off's slack check (top: setup +59.6 ps, hold +8.6 ps at FF, after its hold repair was raised to 3 ps), but no

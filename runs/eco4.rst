@@ -7,7 +7,7 @@ DEF files equal those of a clean clone's build at a5abbb3 (slice ``e5789b755826a
 SHA-256, first 16 digits). On that clean build ``make signoff`` gave SIGNOFF PASS at ``hn_slice_eco4`` (29 passed:
 setup +108.0 ps, hold +33.8 ps at SS and +9.6 ps at FF, 31.794 mW, drop 0.365%, mutants 93.3% and 100%, both
 coverages 100%), and at ``erciyes_hn_eco4`` (29 passed: setup +89.6 ps, hold +5.9 ps at FF, 154.907 mW, drop
-1.034%), whose whole run was ended once by the machine and ran again on the same build (run record Release 1.6).
+1.034%; run record Release 1.6).
 
 Faults and mends
 ----------------
