@@ -259,3 +259,23 @@ simulator's build of the top testbench: the patched testbench becomes one corout
 at -O1 in about 26 minutes in a run of its own, against 211,000 lines for release 1.5's testbench. The build is
 needed once for the bench, once for coverage and once for the mutants. How much of the time came from the load of
 the sign-off beside it was not measured.
+
+The whole run was repeated on a clean checkout of 42dfc6d, the release commit, with ``CI=true`` and an empty
+``HOME``. For its first 19 minutes it ran beside the top's release run of sign-off::
+
+   ci-lock                          pass     12s
+   ci-spare-rejects                 pass      6s
+   ci-place-hn_slice_eco4           pass     63s
+   ci-early-erciyes_hn_eco4         pass    115s
+   ci-floorplan-hn_slice_eco4       pass      4s
+   ci-floorplan-rejects             pass      3s
+   ci-early-erciyes_hn_850          pass    116s
+   ci-function-hn_slice_eco4        pass    339s
+   ci-equivalence-hn_slice_eco4     pass     32s
+   ci-early-hn_slice_850            pass    170s
+   ci-early-hn_slice_eco4           pass    146s
+   ci-function-erciyes_hn_eco4      pass   3923s
+   checks ended after 3925 s
+   ci: 12 passed, 0 failed
+
+The top's function check still sets the time, at 65 minutes.
