@@ -269,19 +269,20 @@ forward the line only after it has received it and its own use is complete. The 
 different forwards is free.
 
 The owner table holds two ways for each of 1,024 sets in each slice. A line that misses in a full set evicts a way
-chosen round robin among those that no tracker entry and no served request ahead in stages C1 to C3 holds. The victim's owner receives
-``SNP_INV`` and the requester its ``GRANT``, in either order, since they concern different lines. When both ways are
-held, the ``ACQ`` is answered with ``RETRY``. A request for a line that is being evicted is answered with ``RETRY`` until the owner's ``ACK`` for the
-``SNP_INV`` has arrived.
+chosen round robin among those that no tracker entry and no served request ahead in stages C1 to C3 holds; a request
+that would evict advances the round robin even when it is retried. The victim's owner receives ``SNP_INV`` and the
+requester its ``GRANT``, in either order, since they concern different lines. When both ways are held, the ``ACQ`` is
+answered with ``RETRY``. A request for a line that is being evicted is answered with ``RETRY`` until the owner's
+``ACK`` for the ``SNP_INV`` has arrived.
 
 A ``RETRY`` is sent when, at the time the request reaches stage C3, the slice lacks the resources that the request
 needs, both ways of the set are held, or the line is under eviction. A request that joins a line's chain needs a free
 forward ID; one that starts a line needs a free tracker entry and a forward ID; one that also evicts needs two of
 each. A forward's ID comes free once it and every older forward of its line have been acknowledged. A request that
-follows a served request for the same line within three cycles is chained behind it. A retried request changes
-nothing for the requests behind it: they are judged as if it had not been sent, so every ``RETRY`` has one of the
-causes above. There is no bound on the number of retries of one request while other lines keep the set held; the top
-testbench reports the worst count that it saw.
+follows a served request for the same line within three cycles is chained behind it. A retried request, apart from
+that, changes nothing for the requests behind it: they are judged as if it had not been sent, so every ``RETRY`` has
+one of the causes above. There is no bound on the number of retries of one request while other lines keep the set
+held; the top testbench reports the worst count that it saw.
 
 Ordering
 --------

@@ -203,19 +203,20 @@ Hazards in the pipeline
 
 A request whose line equals that of a served request one to three stages ahead is chained behind it as the next
 forward. Every request makes its own tracker compare and, on a tracker miss, its own bank read, and the outcome of a
-request ahead for its line is taken at the stage where that request leaves C3: in C1 from the request three ahead,
-in C2 from the one two ahead, and in C3 from the one just ahead. A retried request changes nothing for the requests
-behind it, which are judged as if it had not been sent, so a retry is never passed on. A tracker entry is not freed while a request in C1 to C3 matches its
-line, so a match made in C1 still holds in C3. The victim is chosen round robin among the ways that no tracker entry and
-no served request ahead holds. An eviction takes a second tracker entry for the victim line, held until the owner acknowledges
-its ``SNP_INV``, and a request for that line is retried meanwhile. The victim line of the request in C3 is compared with
-the requests in C0 to C2 as well, because none has seen the eviction in the tracker yet; a match is retried if that
-request is served.
+request ahead for its line is taken at the stage where that request leaves C3: in C1 from the request three ahead, in
+C2 from the one two ahead, and in C3 from the one just ahead. A retried request, apart from the round-robin bit below,
+changes nothing for the requests behind it, which are judged as if it had not been sent, so a retry is never passed
+on. A tracker entry is not freed while a request in C1 to C3 matches its line, so a match made in C1 still holds in
+C3. The victim is chosen round robin among the ways that no tracker entry and no served request ahead holds. An
+eviction takes a second tracker entry for the victim line, held until the owner acknowledges its ``SNP_INV``, and a
+request for that line is retried meanwhile. The victim line of the request in C3 is compared with the requests in C0
+to C2 as well, because none has seen the eviction in the tracker yet; a match is retried if that request is served.
 
-The victim choice keeps one round-robin bit for the slice rather than one a set. An eviction entry holds no way of its
-set, since the way that it empties is given to the requester at once. The way and the victim line of a request ahead
-count for the requests behind it only once that request is served: the request in C3 is decided in the same cycle,
-and its outcome reaches the compares of C0 to C2 before their registers.
+The victim choice keeps one round-robin bit for the slice rather than one a set, which every eviction decided in C2
+advances, also one that C3 then retries. An eviction entry holds no way of its set, since the way that it empties is
+given to the requester at once. The way and the victim line of a request ahead count for the requests behind it only
+once that request is served: the request in C3 is decided in the same cycle, and its outcome reaches the compares of
+C0 to C2 before their registers.
 
 C3 answers with ``RETRY`` when it finds no free tracker entry or forward ID (two of each for an eviction), when both ways
 of the set are held, or when the line is under eviction. ``req_ready`` therefore never waits for an ``ACK``, which would
@@ -351,12 +352,17 @@ cycle spread over four slices. Traffic on distinct lines that all hash to one sl
 ``ACK`` every cycle, which is the slice's own peak.
 
 New lines that all fall into one owner bank (equal line bits 1:0) are served far slower. Each needs a read and a
-two-cycle owner write of the same single-port bank, reads go first, and a waiting write takes its slot only after
-16 cycles, so the tracker fills with entries that wait for their writes and further requests are retried. At 0.5
-``ACQ`` a cycle, with each ``ACK`` 16 cycles after its forward and each ``RETRY`` answered 1 to 20 cycles later, the
-slice bench's ``onebank`` run measures 62 to 102 forwards per 1,000 cycles over six seeds (100 in the sign-off's
-run), against 486 to 509 when the same lines spread over four banks. The rate depends on when the retried requests
-come back, which decides how soon a waiting write finds its slot.
+two-cycle owner write of the same single-port bank, reads go first, and a waiting write takes its slot only after 16
+cycles, so the tracker fills with entries that wait for their writes and further requests are retried. At 0.5 ``ACQ``
+a cycle into one slice, a quarter on ``mreq`` and a quarter on ``dreq``, with each ``ACK`` 16 cycles after its forward
+leaves the block, each ``RETRY`` answered 1 to 20 cycles after it leaves and the receivers draining at once, one bank
+serves 45 to 79 forwards per 1,000 cycles at the block's ports, where retried requests return later (seen on release
+1.6 over sixteen seeds, counted over 1,500 cycles after 300 of warm-up; 45 or 46 in ten of them), against 480 to 533
+when the same lines spread over four banks. At the slice pins, with the same timing there, the slice bench's
+``onebank`` run measures 62 to 102 over six seeds (100 in the sign-off's run), against 486 to 509. The rate depends on
+when the retried requests come back, which decides how soon a waiting write finds its slot: when they keep the bank's
+reads going every cycle, a waiting write takes its slot only after its 16 cycles, after the requests in flight have
+read and after its own two cycles, about one new line in 22 cycles.
 
 Tracker depth
 ~~~~~~~~~~~~~
